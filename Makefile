@@ -15,15 +15,15 @@ include scripts/checks.mk
 .PHONY: help test ci lock design-bench early-lane early-top signoff
 
 help:
-	@echo "make test      checks that CI runs: lock, design and bench, mutants, flow to global placement, early sign-off, floorplan checks"
+	@echo "make test      checks that CI runs: lock, design and bench, mutants, coverage, flow to global placement, early sign-off, floorplan checks"
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make bench     every bench run on the RTL with Verilator"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
-# Lock, design, bench and mutants of both levels
+# Lock, design, bench, mutants and coverage of both levels
 design-bench:
-	$(SIGNOFF) run signoff/mkv_lane.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/mkv_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/mkv_lane.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/mkv_top.toml --only lock,design,bench,mutants,coverage
 
 # Early sign-off on the placed lane and the synthesized top
 early-lane: build/mkv_lane/4_place.odb

@@ -18,16 +18,14 @@ foreach corner $corners {
 }
 
 # Repair setup, then hold at both corners
-# The scan enable is freed from its case analysis so that the shift paths get their hold repair too.
-unset_case_analysis [get_ports $scan_enable_port]
+source flow/hold.tcl
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold $setup_margin $hold_margin $scan_enable_port
 detailed_placement
 global_connect
 check_placement -verbose
 
 # Report the level with its tree
-set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 set figures [cell_figures]
 foreach corner $corners {

@@ -19,7 +19,7 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-abstract lane-stitch lane-tree lane-clock lane-grt
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-eco
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco
 .PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative
 
 $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
@@ -32,11 +32,12 @@ $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
 FORCE:
 
 # Run one OpenROAD stage of a level
-# Arguments: level, output folder, stage script, output file, other inputs
+# Arguments: level, output folder, stage script, output file, other inputs, optional environment settings
+# A stream shares its database's name, so its stamp and log take a suffix.
 define openroad_stage
-	@$(STAGE) $(2)/.$(basename $(4)).stamp $(2)/logs/$(basename $(4)).log $(2)/$(4) \
+	@$(STAGE) $(2)/.$(basename $(4))$(if $(filter %.gds,$(4)),_gds).stamp $(2)/logs/$(basename $(4))$(if $(filter %.gds,$(4)),_gds).log $(2)/$(4) \
 	  flow/$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl $(5) -- \
-	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_STRICT=$(FLOW_STRICT) $(OPENROAD) -no_init -exit flow/$(3)
+	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_STRICT=$(FLOW_STRICT) $(if $(6),$(6) )$(OPENROAD) -no_init -exit flow/$(3)
 endef
 
 # Lane
@@ -70,11 +71,11 @@ lane-tree: lane-stitch
 	$(call openroad_stage,mkv_lane,$(LANE_OUT),tree.tcl,4_2_tree.odb,flow/mkv_lane/clock.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/4_1_stitch.odb)
 
 lane-clock: lane-tree
-	$(call openroad_stage,mkv_lane,$(LANE_OUT),clock.tcl,5_clock.odb,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/4_2_tree.odb)
+	$(call openroad_stage,mkv_lane,$(LANE_OUT),clock.tcl,5_clock.odb,flow/hold.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/4_2_tree.odb)
 	@cat $(LANE_OUT)/reports/clock_summary.txt
 
 lane-grt: lane-clock
-	$(call openroad_stage,mkv_lane,$(LANE_OUT),grt.tcl,5_1_grt.odb,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_clock.odb)
+	$(call openroad_stage,mkv_lane,$(LANE_OUT),grt.tcl,5_1_grt.odb,flow/hold.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_clock.odb)
 	@cat $(LANE_OUT)/reports/grt_summary.txt
 
 lane-route: lane-grt
@@ -105,38 +106,41 @@ top-synth: $(RTL_LIST)
 	@grep -m1 -E ' cells$$' $(TOP_OUT)/reports/synth_stat.txt
 
 top-scan: top-synth lane-abstract
-	$(call openroad_stage,mkv_top,$(TOP_OUT),scan.tcl,1_scan.v,$(TOP_OUT)/1_synth.v $(LANE_OUT)/abstract/mkv_lane.lef)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),scan.tcl,1_scan.v,$(TOP_OUT)/1_synth.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 
 top-floorplan: top-scan
-	$(call openroad_stage,mkv_top,$(TOP_OUT),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl $(TOP_OUT)/1_scan.v)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl $(TOP_OUT)/1_scan.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 
 top-pdn: top-floorplan
-	$(call openroad_stage,mkv_top,$(TOP_OUT),pdn.tcl,3_pdn.odb,flow/mkv_top/pdn.tcl $(TOP_OUT)/2_floorplan.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),pdn.tcl,3_pdn.odb,flow/mkv_top/pdn.tcl $(TOP_OUT)/2_floorplan.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 
 top-place: top-pdn
-	$(call openroad_stage,mkv_top,$(TOP_OUT),place.tcl,4_place.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/3_pdn.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),place.tcl,4_place.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/3_pdn.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 	@cat $(TOP_OUT)/reports/place_summary.txt
 
 top-stitch: top-place
-	$(call openroad_stage,mkv_top,$(TOP_OUT),stitch.tcl,4_1_stitch.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_place.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),stitch.tcl,4_1_stitch.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_place.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 
-top-tree: top-stitch
-	$(call openroad_stage,mkv_top,$(TOP_OUT),tree.tcl,4_2_tree.odb,flow/mkv_top/clock.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_1_stitch.odb)
+top-tree: top-stitch lane-views
+	$(call openroad_stage,mkv_top,$(TOP_OUT),tree.tcl,4_2_tree.odb,flow/mkv_top/clock.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_1_stitch.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-clock: top-tree
-	$(call openroad_stage,mkv_top,$(TOP_OUT),clock.tcl,5_clock.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_2_tree.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),clock.tcl,5_clock.odb,flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_2_tree.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-grt: top-clock
-	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-route: top-grt
-	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-final: top-route
-	$(call openroad_stage,mkv_top,$(TOP_OUT),final.tcl,6_final.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),final.tcl,6_final.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+
+top-gds: top-final lane-gds
+	$(call openroad_stage,mkv_top,$(TOP_OUT),gds.tcl,6_final.gds,$(TOP_OUT)/6_final.def $(LANE_OUT)/6_final.gds $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-eco: top-final
-	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,7_eco.odb,flow/mkv_top/eco.tcl $(TOP_OUT)/6_final.odb)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,7_eco.odb,flow/mkv_top/eco.tcl $(TOP_OUT)/6_final.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 # Read every SDC on the placed netlists, failing on an object that matches nothing
 flow-sdc-check: lane-place

@@ -27,11 +27,10 @@ estimate_parasitics -global_routing
 foreach corner $corners {
   report_slack global_route $corner
 }
+source flow/hold.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
+repair_hold $setup_margin $hold_margin $scan_enable_port
 
 # Legalize and reroute the moved nets
 # The hold buffers at the fill inputs crowd the north-east corner, and the guides there overflow by a few tracks.

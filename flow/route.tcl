@@ -12,7 +12,9 @@ global_connect
 
 # Route on the level's layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+# The number of passes is bounded, so that a route that does not converge still ends with its markers written.
+set route_passes 24
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_passes -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed routing left $violations violations"
 

@@ -7,11 +7,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Collect the scan flops of each clock, through buffers, inverters and clock gates
+# Each flop is returned with the clock gate nearest above it, or the port for an ungated flop.
 proc clock_sinks {port} {
   set found {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] $port]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets item]
+    lassign $item net group
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -19,17 +21,18 @@ proc clock_sinks {port} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
-        lappend found $inst
+        dict set found $inst $group
       } elseif {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+        set below [expr {[string match ICG* $master] ? [$inst getName] : $group}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $below]
           }
         }
       }
     }
   }
-  return [lsort -unique $found]
+  return $found
 }
 
 # Order flops in a serpentine over bands of rows
@@ -44,6 +47,32 @@ proc serpentine {insts band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Order flops by clock gate, each gate's flops in a serpentine, the gates by their flops' centre
+# Flops under one gate sit on one branch of the tree, so a link inside a group sees little skew. In the lane's
+# first route, chains that ran across gated and ungated branches took 1,490 hold buffers at the scan inputs of
+# the slots' saved contexts alone.
+proc group_order {groups band} {
+  set keyed {}
+  dict for {group insts} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $insts]
+    set row [expr {int($sum_y / $count / (8 * $band))}]
+    set centre_x [expr {int($sum_x / $count)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$centre_x : $centre_x}] $group]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $item 2]] $band]
+  }
+  return $ordered
+}
+
 proc distance {inst bterm} {
   lassign [$inst getLocation] x y
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -54,27 +83,30 @@ proc distance {inst bterm} {
 # Synchronizer first stages stay out of every chain, with the scan input on their own data input, so that no
 # chain starts or ends on one and a first stage drives only its second stage.
 set band [expr {int($scan_band * $dbu)}]
+if {![info exists scan_first_chain]} {
+  set scan_first_chain 0
+}
 set chains {}
 set left_out {}
 foreach clock [lsort -unique $scan_chain_clocks] {
-  set flops {}
-  foreach inst [clock_sinks $clock] {
+  set groups {}
+  dict for {inst group} [clock_sinks $clock] {
     if {[string match $sync_first_stage [$inst getName]]} {
       lappend left_out [$inst getName]
     } else {
-      lappend flops $inst
+      dict lappend groups $group $inst
     }
   }
-  set ordered [serpentine $flops $band]
+  set ordered [group_order $groups $band]
   set indices [lsearch -all -exact $scan_chain_clocks $clock]
   set count [llength $indices]
   set total [llength $ordered]
   for {set part 0} {$part < $count} {incr part} {
     set first [expr {$part * $total / $count}]
     set last [expr {($part + 1) * $total / $count - 1}]
-    dict set chains [lindex $indices $part] [lrange $ordered $first $last]
+    dict set chains [expr {$scan_first_chain + [lindex $indices $part]}] [lrange $ordered $first $last]
   }
-  puts "Clock $clock: $total scan flops in $count chains"
+  puts "Clock $clock: $total scan flops in [dict size $groups] groups by clock gate, in $count chains"
 }
 
 # Stitch each chain from its scan input to its scan output
@@ -126,7 +158,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   # Buffer the scan input
   insert_buffer -buffer_cell $port_buffer -net [[$input getNet] getName] -buffer_name input_scan_in_$index
 
-  set clock [lindex $scan_chain_clocks $index]
+  set clock [lindex $scan_chain_clocks [expr {$index - $scan_first_chain}]]
   puts $report "chain $index $clock [llength $flops] scan_in\[$index\] scan_out\[$index\]"
   set position 0
   foreach inst $flops {

@@ -77,3 +77,10 @@ reason = "status held data, taken only while the synchronized request differs fr
 what = "constant_output"
 names = ["res0_data[71]", "res1_data[71]"]
 reason = "status codes stop at 6, so bit 3 of the status field is always 0"
+
+# Static drop is judged from the bumps, not from every top strap.
+# The feed points below are written by flow/mkv_top/pdn.tcl (build/mkv_top/power_sources.toml) from the die size,
+# the bump pitch and the M9 straps; copy them here again when any of those changes.
+[power]
+sources.VDD = [["M9", 25.640, 25.000], ["M9", 75.640, 25.000], ["M9", 125.640, 25.000], ["M9", 175.640, 25.000], ["M9", 225.640, 25.000], ["M9", 275.640, 25.000], ["M9", 25.640, 75.000], ["M9", 75.640, 75.000], ["M9", 125.640, 75.000], ["M9", 175.640, 75.000], ["M9", 225.640, 75.000], ["M9", 275.640, 75.000], ["M9", 25.640, 125.000], ["M9", 75.640, 125.000], ["M9", 125.640, 125.000], ["M9", 175.640, 125.000], ["M9", 225.640, 125.000], ["M9", 275.640, 125.000], ["M9", 25.640, 175.000], ["M9", 75.640, 175.000], ["M9", 125.640, 175.000], ["M9", 175.640, 175.000], ["M9", 225.640, 175.000], ["M9", 275.640, 175.000]]
+sources.VSS = [["M9", 43.040, 50.000], ["M9", 53.040, 50.000], ["M9", 93.040, 50.000], ["M9", 103.040, 50.000], ["M9", 143.040, 50.000], ["M9", 153.040, 50.000], ["M9", 193.040, 50.000], ["M9", 203.040, 50.000], ["M9", 243.040, 50.000], ["M9", 253.040, 50.000], ["M9", 293.040, 50.000], ["M9", 43.040, 100.000], ["M9", 53.040, 100.000], ["M9", 93.040, 100.000], ["M9", 103.040, 100.000], ["M9", 143.040, 100.000], ["M9", 153.040, 100.000], ["M9", 193.040, 100.000], ["M9", 203.040, 100.000], ["M9", 243.040, 100.000], ["M9", 253.040, 100.000], ["M9", 293.040, 100.000], ["M9", 43.040, 150.000], ["M9", 53.040, 150.000], ["M9", 93.040, 150.000], ["M9", 103.040, 150.000], ["M9", 143.040, 150.000], ["M9", 153.040, 150.000], ["M9", 193.040, 150.000], ["M9", 203.040, 150.000], ["M9", 243.040, 150.000], ["M9", 253.040, 150.000], ["M9", 293.040, 150.000], ["M9", 43.040, 200.000], ["M9", 53.040, 200.000], ["M9", 93.040, 200.000], ["M9", 103.040, 200.000], ["M9", 143.040, 200.000], ["M9", 153.040, 200.000], ["M9", 193.040, 200.000], ["M9", 203.040, 200.000], ["M9", 243.040, 200.000], ["M9", 253.040, 200.000], ["M9", 293.040, 200.000]]

@@ -10,11 +10,23 @@ set macro_cells {fakeram7_256x256}
 set macro_lefs [list $platform_dir/lef/fakeram7_256x256.lef]
 set macro_libs [list $lib_dir/fakeram7_256x256.lib]
 set block_cells {mkv_lane}
-set block_dir build/mkv_lane/abstract
+# The stages up to stitching read the lane's placed abstract, and the later ones its routed views, as the
+# make targets set FLOW_BLOCK_DIR.
+if {[info exists ::env(FLOW_BLOCK_DIR)]} {
+  set block_dir $::env(FLOW_BLOCK_DIR)
+} else {
+  set block_dir build/mkv_lane/abstract
+}
 set block_lefs [list $block_dir/mkv_lane.lef]
+set block_gds [list [file dirname $block_dir]/6_final.gds]
 proc block_libs {corner} {
   global block_dir
-  return [list $block_dir/mkv_lane_[string tolower $corner].lib]
+  foreach name [list [string tolower $corner] [string toupper $corner]] {
+    if {[file exists $block_dir/mkv_lane_$name.lib]} {
+      return [list $block_dir/mkv_lane_$name.lib]
+    }
+  }
+  error "no $corner view of the lane in $block_dir"
 }
 
 # Floorplan
@@ -63,3 +75,27 @@ set grid_straps {
   M8 {1.600 1.000 10.000}
   M9 {1.600 1.000 10.000}
 }
+
+# Scan chains, by clock in the order of the top's own scan ports from scan_first_chain on
+# The lanes' chains pass straight through to the first top ports.
+set scan_first_chain 20
+set scan_chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
+set sync_first_stage *.meta_reg
+set scan_band 2.16
+set scan_enable_port scan_en
+
+# Timing repair
+set hold_margin 10
+
+# Routing
+set layer_adjustment 0.25
+# Each flavour needs its own fill, since the placer keeps a flavour's cells apart from the others.
+set fill_cells {}
+foreach vt $vt_list {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Layout stream, with the banks' cells left empty and the lane from its own stream
+set gds_allow_empty {fake(ram|regfile).*}
