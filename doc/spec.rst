@@ -734,7 +734,7 @@ before it is loaded.
 Scan
 ----
 
-The flow replaces every flip-flop by its scan twin and stitches 29 chains
+The flow replaces every flip-flop by its scan twin and stitches 31 chains
 after placement. Each chain stays in one clock domain and never ends on a
 synchronizer's first stage. SDFH flops have only a QN output, so every
 flop inverts the chain. The shift simulation therefore expects each
@@ -745,8 +745,8 @@ Chains         Place                     Clock       Flops           Per chain
 =============  ========================  ==========  ==============  ======================
 5N to 5N+3     lane N                    clk         5,220           about 1,305
 5N+4           lane N                    ring_clk    49              49
-20 to 27       top                       clk         14,378          about 1,800
-28             top                       ring_clk    47              47
+20 to 29       top                       clk         14,378          about 1,440
+30             top                       ring_clk    47              47
 =============  ========================  ==========  ==============  ======================
 
 The flop counts are those of the synthesis figures in the first table,

@@ -13,9 +13,9 @@ package mkv_pkg;
   localparam int SLOT_W = 4;
   localparam int LANE_CREDITS = 4;
 
-  // Scan chains: per lane four on clk and one on ring_clk, and in the top eight on clk and one on ring_clk
+  // Scan chains: per lane four on clk and one on ring_clk, and in the top ten on clk and one on ring_clk
   localparam int LANE_SCAN = 5;
-  localparam int TOP_SCAN = 9;
+  localparam int TOP_SCAN = 11;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN + TOP_SCAN;
 
   // Request fields

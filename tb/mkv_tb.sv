@@ -68,7 +68,7 @@ module mkv_tb;
     .ring_out    (ring_out),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (29'd0),
+    .scan_in     ('0),
     .scan_out    (scan_out)
   );
 

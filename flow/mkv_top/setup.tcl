@@ -79,7 +79,7 @@ set grid_straps {
 # Scan chains, by clock in the order of the top's own scan ports from scan_first_chain on
 # The lanes' chains pass straight through to the first top ports.
 set scan_first_chain 20
-set scan_chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
+set scan_chain_clocks {clk clk clk clk clk clk clk clk clk clk ring_clk}
 set sync_first_stage *.meta_reg
 set scan_band 2.16
 set scan_enable_port scan_en

@@ -58,9 +58,9 @@ set_input_delay {*}$clk_reference -min 0 [get_ports {upd_valid upd_index[*] upd_
 set_output_delay {*}$clk_reference -max $update_budget [get_ports {upd_ready upd_done}]
 set_output_delay {*}$clk_reference -min 0 [get_ports {upd_done upd_ready}]
 
-# Scan chains on clk: four in each lane and eight in the top
+# Scan chains on clk: four in each lane and ten in the top
 set clk_chains {}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   if {$chain % 5 != 4 || $chain >= 20} {
     lappend clk_chains $chain
   }
@@ -74,8 +74,8 @@ set_output_delay {*}$clk_reference -min 0 $clk_scan_outputs
 
 # Ports on ring_clk, the ring and one scan chain in each lane and in the top
 set ring_reference [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in ring_shift ring_update scan_in[4] scan_in[9] scan_in[14] scan_in[19] scan_in[28]}]
-set ring_outputs [get_ports {ring_out scan_out[4] scan_out[9] scan_out[14] scan_out[19] scan_out[28]}]
+set ring_inputs [get_ports {ring_in ring_shift ring_update scan_in[4] scan_in[9] scan_in[14] scan_in[19] scan_in[30]}]
+set ring_outputs [get_ports {ring_out scan_out[4] scan_out[9] scan_out[14] scan_out[19] scan_out[30]}]
 set_input_delay {*}$ring_reference -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max $ring_budget $ring_outputs
