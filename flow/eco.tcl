@@ -1,6 +1,236 @@
-# ECO
+# Timing ECO on the routed database
+# The routed wires are extracted and timed at both corners. Setup is repaired by swapping cells on failing paths
+# to the fastest flavour, which keeps every wire, and hold by a delay cell in front of each failing pin. Every
+# cell that was there is locked, so only the delay cells move, and only their nets are routed again.
 
 source flow/common.tcl
 read_views $corners
-read_db $out/6_final.odb
-source flow/$level/eco.tcl
+read_db $out/5_2_route.odb
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+apply_dont_use
+set block [ord::get_db_block]
+
+# Time the extracted layout
+# The routed database is extracted in a session of its own, which leaves this one's wiring whole.
+proc time_extracted {label db} {
+  global out corners
+  file mkdir $out/eco
+  exec env FLOW_EXTRACT_DB=$db FLOW_EXTRACT_SPEF=$out/eco/$label.spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner [string tolower $corner] $out/eco/$label.spef
+  }
+  set figures {}
+  foreach corner $corners {
+    foreach {key value} [report_slack $label $corner] {
+      lappend figures ${corner}_$key $value
+    }
+  }
+  return $figures
+}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set before [time_extracted routed $out/5_2_route.odb]
+
+# Keep each cell's place and master
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Repair setup by threshold flavour alone
+# Each flavour of a cell has the same outline and pins, so a swap needs no new wires. repair_timing on the
+# extracted wires crashed the lane's first ECO (signal 11), and with global routes in memory it stopped with
+# RSZ-0074, so the swaps are made here, cell by cell along the failing paths.
+proc fastest_flavour {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  set swaps {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $cell is_hierarchical]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set faster [fastest_flavour [get_property [get_lib_cells -of_objects $cell] name]]
+      if {$faster ne "" && [llength [get_lib_cells -quiet */$faster]]} {
+        dict set swaps $name $faster
+      }
+    }
+  }
+  if {![dict size $swaps]} {
+    break
+  }
+  dict for {name faster} $swaps {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+  }
+  puts [format "Swap round %d: %d cells to SLVT, setup WNS at %s now %.1f ps" $round [dict size $swaps] $slow_corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene [string tolower $slow_corner]] max]]]
+}
+puts "Swapped $swapped cells to SLVT"
+
+# Repair hold with a delay cell in front of each failing pin, at the fast corner
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+set hold_fixes 0
+set fast_scene [sta::find_scene [string tolower $fast_corner]]
+for {set round 1} {$round <= 4} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  if {![llength $ends]} {
+    break
+  }
+  foreach name [lsort -unique $ends] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
+    incr hold_fixes
+  }
+  puts [format "Hold round %d: %d delay cells, hold WNS at %s now %.1f ps" $round [llength $ends] $fast_corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]]]
+}
+puts "Inserted $hold_fixes delay cells for hold"
+
+# Legalize the delay cells with every old cell locked
+# A new net has no parasitics until it is extracted, so its wire counts as ideal here, which only adds to the
+# hold repair.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $cells $name] 2]
+  }
+}
+
+# Unroute every net on a new or moved cell
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name]} {
+    lassign [dict get $cells $name] location master
+    if {$location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# Route again, without its non-default rule, every net on which the detailed router left a marker
+# In the lane's first clean route, the only markers left were Rect Only ones where a clock net at double width
+# met a via or a pin on M4 or M5.
+set marked 0
+if {[file exists $out/reports/route_drc.rpt]} {
+  set file [open $out/reports/route_drc.rpt]
+  set text [read $file]
+  close $file
+  foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the router's marker names net $name, which the database does not hold"
+      }
+      if {![dict exists $touched [$net getName]]} {
+        incr marked
+      }
+      $net setNonDefaultRule NULL
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "Found $marked more nets with router markers"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO changed $changed cells and unrouted [dict size $touched] nets"
+
+# Guide every net again; the detailed router keeps the wires that are there and routes the others
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+global_route -allow_congestion
+
+# Route the changed nets again and fill
+# A pin that the router finds no access to stops it (DRT-1231), on cells that the ECO may not have touched. The
+# wires of every net on that cell are then removed as well, and the route runs again.
+proc unroute_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "the router names cell $name, which the database does not hold"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 6 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} [exec tail -n 40 $::env(FLOW_LOG)] -> cell]} {
+    error "ECO detailed route failed: $message"
+  }
+  puts "Route attempt $attempt stopped at $cell, which loses its wires too"
+  unroute_cell $cell
+  global_route -allow_congestion
+}
+set violations [drt::detailed_route_num_drvs]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_stage 5_3_eco.odb
+
+# Report both timings
+set after [time_extracted eco $out/5_3_eco.odb]
+set summary [open $out/reports/eco_summary.txt w]
+puts $summary [format "%-24s %s" slvt_swaps $swapped]
+puts $summary [format "%-24s %s" hold_delay_cells $hold_fixes]
+puts $summary [format "%-24s %s" moved_or_new_cells $changed]
+puts $summary [format "%-24s %s" rerouted_nets [dict size $touched]]
+puts $summary [format "%-24s %s" marked_nets $marked]
+puts $summary [format "%-24s %s" router_violations $violations]
+foreach {key value} $before {
+  puts $summary [format "%-24s %s" routed_$key $value]
+}
+foreach {key value} $after {
+  puts $summary [format "%-24s %s" eco_$key $value]
+}
+close $summary
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $out/reports/eco_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $out/reports/eco_hold_ends.txt
+if {$violations && $::env(FLOW_STRICT)} {
+  error "$violations routing violations after the ECO, listed in $out/reports/eco_drc.rpt"
+}

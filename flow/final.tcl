@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_views $corners
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 set_wire_parasitics
 
 # Write the layout ahead of extraction, which drops the router's patches
@@ -42,5 +42,5 @@ foreach {key value} $figures {
   puts $summary [format "%-24s %s" $key $value]
 }
 close $summary
-save_image -width 1600 $out/6_final.png
-puts "Wrote $out/6_final.png"
+source flow/picture.tcl
+save_layout_picture $out/6_final.png 800

@@ -82,8 +82,12 @@ lane-route: lane-grt
 	$(call openroad_stage,mkv_lane,$(LANE_OUT),route.tcl,5_2_route.odb,$(LANE_OUT)/5_1_grt.odb)
 	@cat $(LANE_OUT)/reports/route_summary.txt
 
-lane-final: lane-route
-	$(call openroad_stage,mkv_lane,$(LANE_OUT),final.tcl,6_final.odb,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_2_route.odb)
+lane-eco: lane-route
+	$(call openroad_stage,mkv_lane,$(LANE_OUT),eco.tcl,5_3_eco.odb,flow/extract.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_2_route.odb)
+	@cat $(LANE_OUT)/reports/eco_summary.txt
+
+lane-final: lane-eco
+	$(call openroad_stage,mkv_lane,$(LANE_OUT),final.tcl,6_final.odb,flow/picture.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_3_eco.odb)
 	@cat $(LANE_OUT)/reports/final_summary.txt
 
 lane-gds: lane-final
@@ -91,9 +95,6 @@ lane-gds: lane-final
 
 lane-views: lane-final
 	$(call openroad_stage,mkv_lane,$(LANE_OUT),views.tcl,views/mkv_lane_FF.lib,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/6_final.odb $(LANE_OUT)/6_final.spef)
-
-lane-eco: lane-final
-	$(call openroad_stage,mkv_lane,$(LANE_OUT),eco.tcl,7_eco.odb,flow/mkv_lane/eco.tcl $(LANE_OUT)/6_final.odb)
 
 lane-check: lane-place
 	env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
@@ -133,14 +134,16 @@ top-grt: top-clock
 top-route: top-grt
 	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
-top-final: top-route
-	$(call openroad_stage,mkv_top,$(TOP_OUT),final.tcl,6_final.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+top-eco: top-route
+	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	@cat $(TOP_OUT)/reports/eco_summary.txt
+
+top-final: top-eco
+	$(call openroad_stage,mkv_top,$(TOP_OUT),final.tcl,6_final.odb,flow/picture.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-gds: top-final lane-gds
 	$(call openroad_stage,mkv_top,$(TOP_OUT),gds.tcl,6_final.gds,$(TOP_OUT)/6_final.def $(LANE_OUT)/6_final.gds $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
-top-eco: top-final
-	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,7_eco.odb,flow/mkv_top/eco.tcl $(TOP_OUT)/6_final.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 # Read every SDC on the placed netlists, failing on an object that matches nothing
 flow-sdc-check: lane-place

@@ -38,6 +38,8 @@ mkdir -p "$(dirname "$stamp")"
 mkdir -p "$(dirname "$log")"
 echo "Running $(basename "$log" .log) for $output"
 start=$(date +%s)
+# A stage may read its own log, for messages that a command prints before it fails
+export FLOW_LOG="$log"
 if ! "$@" > "$log" 2>&1; then
   tail -n 30 "$log" >&2
   echo "Stage failed after $(( $(date +%s) - start )) s, log in $log" >&2

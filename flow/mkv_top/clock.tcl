@@ -316,7 +316,8 @@ puts [format "Padded %d branches with %d buffers to a mean of %.1f ps, branches 
 # Pad the clock pins of the earliest registers
 # A register that hangs straight on an upper level of its tree arrives well ahead of the rest and alone sets
 # the top's spread. Each register more than 85 ps ahead of the latest gets pads of about 25 ps on its own pin,
-# which leaves 15 ps of the flat skew limit to spare.
+# which leaves 15 ps of the flat skew limit to spare. These pads are left to legalization, since about 3,000 of
+# them fixed beside their registers left 52 cells with no legal site (DPL-0036).
 set floor_depth 85.0
 set stage_delay 25.0
 set arrivals {}
@@ -340,7 +341,7 @@ dict for {name arrival} $arrivals {
   set box [[$iterm getInst] getBBox]
   for {set stage 1} {$stage <= $count} {incr stage} {
     set spot [find_spot $pad_master [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] "" 40]
-    set inst [place_cell clkbuf_pin_${pinned}_pad_$stage $pad_master $spot FIRM]
+    set inst [place_cell clkbuf_pin_${pinned}_pad_$stage $pad_master $spot PLACED]
     set output [clock_net_create clknet_[$inst getName]]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output

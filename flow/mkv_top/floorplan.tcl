@@ -97,6 +97,22 @@ foreach inst [concat [dict values $lanes] $banks] {
     [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Keep the global placer out of the channels between the lanes
+# The channels hold the H-tree's leaves, and their rows between the lane halos are about 5.7 um tall. The first
+# placement filled them with the request ports' queue registers, and the clock tree and hold repair that followed
+# found no legal site there (DPL-0036). The blockages are soft, so buffers added later may still use the rows.
+# The outline still counts the channels as free area, which keeps it near the planned aspect; the column's cells
+# then stand at about 71% of its free area, so the placement density is raised to match.
+set core [$block getCoreArea]
+set halo [expr {int($macro_halo * $dbu)}]
+set channel_low [expr {round(($die_height - $channel) / 2 * $dbu)}]
+set channel_high [expr {round(($die_height + $channel) / 2 * $dbu)}]
+foreach {x_low x_high} [list [$core xMin] [expr {round($lane_width * $dbu) + $halo}] \
+    [expr {round(($die_width - $lane_width) * $dbu) - $halo}] [$core xMax]] {
+  set blockage [odb::dbBlockage_create $block $x_low $channel_low $x_high $channel_high]
+  $blockage setSoft
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # Place the ports

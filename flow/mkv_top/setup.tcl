@@ -63,7 +63,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Placement
-set place_density 0.65
+set place_density 0.74
 set setup_margin 0
 
 # Power grid

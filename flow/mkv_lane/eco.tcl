@@ -1,3 +1,0 @@
-# Lane ECO
-
-error "no lane ECO is written yet"

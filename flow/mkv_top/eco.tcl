@@ -1,3 +1,0 @@
-# Top ECO
-
-error "no top ECO is written yet"
