@@ -42,7 +42,12 @@ foreach inst [$block getInsts] {
 # Each flavour of a cell has the same outline and pins, so a swap needs no new wires. repair_timing on the
 # extracted wires crashed the lane's first ECO (signal 11), and with global routes in memory it stopped with
 # RSZ-0074, so the swaps are made here, cell by cell along the failing paths.
+# Registers, latches and clock gates keep their flavour: after swapped flops, the lane's ECO route stopped on
+# their pins with DRT-1231, a pin without an access point.
 proc fastest_flavour {master_name} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master_name]} {
+    return ""
+  }
   if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
     return ${stem}SL
   }

@@ -42,10 +42,12 @@ puts [format "Top cells %.1f um2, lane %.3f x %.3f um, bank %.3f x %.3f um" $cel
 set channel [expr {floor(($lane_channel - 1.08) / 2.16) * 2.16 + 1.08}]
 set die_height [expr {2 * $lane_height + $channel}]
 set column [snap_up [expr {2 * $bank_width + $logic_strip + 2 * $lane_gap}] 0.432 0.216]
-set free_area [expr {$column * $die_height - 4 * $bank_width * $bank_height + 2 * $lane_width * $channel}]
+# The channels beside the lanes are left to the clock tree (below), so the free area is the column's less
+# its banks.
+set free_area [expr {$column * $die_height - 4 * $bank_width * $bank_height}]
 while {$cell_area / $free_area > $top_utilization} {
   set column [expr {$column + 0.432}]
-  set free_area [expr {$column * $die_height - 4 * $bank_width * $bank_height + 2 * $lane_width * $channel}]
+  set free_area [expr {$column * $die_height - 4 * $bank_width * $bank_height}]
 }
 set die_width [expr {2 * $lane_width + $column}]
 set band [expr {$die_height - 2 * $bank_height}]
@@ -102,8 +104,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min
 # The channels hold the H-tree's leaves, and their rows between the lane halos are about 5.7 um tall. The first
 # placement filled them with the request ports' queue registers, and the clock tree and hold repair that followed
 # found no legal site there (DPL-0036). The blockages are soft, so buffers added later may still use the rows.
-# The outline still counts the channels as free area, which keeps it near the planned aspect; the column's cells
-# then stand at about 71% of its free area, so the placement density is raised to match.
+# With the outline sized over the channels too, the column's cells stood at about 71% of its free area, and the
+# tree and hold repair that followed left cells without a legal site in the logic strip (DPL-0036).
 set core [$block getCoreArea]
 set halo [expr {int($macro_halo * $dbu)}]
 set channel_low [expr {round(($die_height - $channel) / 2 * $dbu)}]

@@ -35,7 +35,7 @@ set lane_channel 10.0
 set logic_strip 25.0
 set lane_gap 2.0
 set core_margin 0.54
-set top_utilization 0.60
+set top_utilization 0.61
 set macro_halo 2.0
 set min_row_width 14.0
 set tap_distance 25
@@ -63,7 +63,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Placement
-set place_density 0.74
+set place_density 0.66
 set setup_margin 0
 
 # Power grid
