@@ -104,19 +104,12 @@ dict for {inst iterms} $memory_pins {
   puts [format "Clocked %s from %s on %s" [$inst getName] [$buffer getName] [$parent getName]]
 }
 
-# Widen and space the upper levels of each tree
+# Space the upper levels of each tree
 # Nets that drive only clock buffers are the trunk and branches. The leaf nets keep the default rule, since their
-# pins sit on M1 among the registers.
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set widths {}
-set spacings {}
-foreach name $clock_ndr_layers {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_double -width $widths -spacing $spacings
+# pins sit on M1 among the registers. The lane's first route had them at double width, which its sign-off found
+# against M4.W.3 and M5.W.3 and its router left Rect Only markers on.
+source flow/ndr.tcl
+create_clock_rule clock_double [concat {*}[lmap name $clock_ndr_layers {list $name 1 2}]]
 set upper 0
 foreach port {clk ring_clk} {
   foreach net [clock_nets $port {^(BUF|ICG)}] {

@@ -86,9 +86,15 @@ foreach root [list $register_root $gate_root] net [list $register_net $gate_net]
 # Fix the clock gates beside their root, just north of the centre
 # The tree builder moves a placed gate to the root of its own tree, and the gates then needed a tree of four
 # levels (150 ps at SS) from the centre. Fixed here, they need one, and each gated tree starts at the centre.
+# The result ports' gates stay beside their registers: their enables come from the ready inputs on the east
+# edge, and from the centre the first tree's port gate missed setup by 122 ps at SS.
+set placed_gates {u_merge.g_port*}
 foreach iterm [$gate_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[lsearch -glob $placed_gates [$inst getName]] >= 0} {
     continue
   }
   lassign [find_spot [$inst getMaster] $axis_x [expr {$axis_y + 6 * $dbu}] "" 40] x y orient
@@ -484,15 +490,10 @@ if {$best != $last_shift} {
 puts "Kept a shift of $best pads of [$pad_master getName]"
 
 # Widen and space the H-tree and the upper levels of the register tree
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach name {M4 M5 M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name htree_double -width $widths -spacing $spacings
+# The plan asks for double width; the deck forbids even multiples of the minimum width, so M6 and M7 take three
+# times the minimum, and M4 and M5 the minimum, each at double spacing.
+source flow/ndr.tcl
+create_clock_rule htree_double {M4 1 2 M5 1 2 M6 3 2 M7 3 2}
 set wide [dict values $leaf_nets]
 foreach net [nets_below $trunk_net {^BUF}] {
   if {[drives_only_buffers $net] && $net ni $wide} {
