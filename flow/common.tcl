@@ -56,6 +56,18 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# Set the global router's layer adjustments, one figure for every routing layer or a figure for each layer
+proc set_layer_adjustments {} {
+  global layer_adjustment min_routing_layer max_routing_layer
+  if {[llength $layer_adjustment] == 1} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+    return
+  }
+  foreach {layer value} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
+
 # Keep cells out of repair
 proc apply_dont_use {} {
   foreach pattern $::dont_use_cells {

@@ -179,7 +179,7 @@ dict for {name net} $touched {
 puts "ECO changed $changed cells and unrouted [dict size $touched] nets"
 
 # Guide every net again; the detailed router keeps the wires that are there and routes the others
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_layer_adjustments
 global_route -allow_congestion
 
 # Route the changed nets again and fill

@@ -10,7 +10,7 @@ read_constraints $sdc_func
 
 # Route globally, keeping the congestion map for inspection
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_layer_adjustments
 pin_access
 file delete -force $out/reports/congestion.rpt
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose

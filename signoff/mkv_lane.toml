@@ -69,10 +69,19 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 # Clock-domain crossings of the ring node
+# The top drives both reset ports synchronously, rst_n on clk and ring_rst_n on ring_clk; each is
+# synchronized into the other domain only, to clear both ends of every crossing.
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n"]
-reason = "each reset of the lane is synchronized into the other domain to clear both ends of every crossing"
+from = ["rst_n"]
+to = ["u_ring.u_reset.u_clk_rst_sync.meta*"]
+reason = "rst_n, synchronous on clk, enters the ring_clk domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset.u_ring_rst_sync.meta*"]
+reason = "ring_rst_n, synchronous on ring_clk, enters the clk domain through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,6 +103,12 @@ reason = "configuration held data, loaded when the synchronized toggle changes"
 what = "constant_output"
 names = ["out_data[71]"]
 reason = "status codes stop at 6, so bit 3 of the status field is always 0"
+
+# Refill slots are numbered 0 to REFILL_SLOTS - 1 = 6, so the slot field's top bit is always 0
+[[allow]]
+what = "constant_output"
+names = ["rfq_slot[3]"]
+reason = "the lane has seven refill slots, numbered 0 to 6, so bit 3 of the four-bit slot number is always 0"
 
 # The lane has no test logic of its own, so its test mode input is read nowhere
 [[allow]]

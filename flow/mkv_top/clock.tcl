@@ -94,7 +94,9 @@ foreach iterm [$gate_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  if {[lsearch -glob $placed_gates [$inst getName]] >= 0} {
+  set name [$inst getName]
+  if {[llength [lmap pattern $placed_gates {if {![string match $pattern $name]} continue; set pattern}]]} {
+    puts "Left $name where it was placed"
     continue
   }
   lassign [find_spot [$inst getMaster] $axis_x [expr {$axis_y + 6 * $dbu}] "" 40] x y orient

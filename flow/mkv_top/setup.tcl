@@ -88,7 +88,9 @@ set scan_enable_port scan_en
 set hold_margin 10
 
 # Routing
-set layer_adjustment 0.25
+# Over the banks and the lanes only M6 runs east-west, and the first global route of the top overflowed there,
+# over the banks, at 30% derating. The upper layers carry only long wires, so they keep more of their tracks.
+set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.05 M7 0.05}
 # Each flavour needs its own fill, since the placer keeps a flavour's cells apart from the others.
 set fill_cells {}
 foreach vt $vt_list {
