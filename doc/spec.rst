@@ -1097,4 +1097,22 @@ own scripts cover what it does not measure:
   flow's settings (utilization, keep-outs, pin sides, macro orientation,
   chains and routing layers).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0dbad6a, the last change that the first layout
+pass called for: ten top scan chains on ``clk`` in place of eight, since
+eight held 1,794 flops each against the plan's 1,000 to 1,500. From then
+on an RTL change needs a reason from a sign-off or flow report, a review
+finding or a failing test, and names it.
+
+The first pass left two paths that may call for such a change, each still
+open in the flow:
+
+* In the lane, the write enables of the replay list's next pointers
+  (``u_replay.next``) start at ``replay_valid``, buffered to fanouts of 50 and 69,
+  and miss setup at SS after routing (run lane-route-2).
+* In the top, the ready input of result port 0 reaches its port register's
+  clock gate enable across the column (run top-tree-3).
+
 .. include:: spec_models.rst

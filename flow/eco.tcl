@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 # The routed wires are extracted and timed at both corners. Setup is repaired by swapping cells on failing paths
-# to the fastest flavour, which keeps every wire, and hold by a delay cell in front of each failing pin. Every
-# cell that was there is locked, so only the delay cells move, and only their nets are routed again.
+# to the fastest flavour, which keeps every wire, then slew by repair_design and setup by sizing, and hold by a
+# delay cell in front of each failing pin. Every other cell is locked, so only new and resized cells move, and
+# only their nets are routed again.
 
 source flow/common.tcl
 read_views $corners
@@ -35,7 +36,7 @@ set before [time_extracted routed $out/5_2_route.odb]
 # Keep each cell's place and master
 set cells {}
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth] [$inst getPlacementStatus]]
 }
 
 # Repair setup by threshold flavour alone
@@ -85,14 +86,55 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "Swapped $swapped cells to SLVT"
 
-# Repair hold with a delay cell in front of each failing pin, at the fast corner
+# Repair slew, then setup by sizing alone
+# On the extracted wires, repair_design and a sizing-only repair_timing run; with buffering and cloning the
+# resizer crashed the lane's first ECO (signal 11). The resized and new cells are legalized below.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+
+# Repair hold with a delay cell in front of a pin of each path within the hold margin, at the fast corner
+# The first ECO repaired to half the margin, and sign-off then found 1.7 ps of hold missing on the lane. The cell
+# goes in front of the pin nearest the endpoint that has the setup slack to take it: at a register file's read
+# address, a delay cell on the pin itself cost 18.9 ps of setup, since the long path to it ends there too.
 set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+set setup_room 60.0
+# A path's pins are read before any slack, since a slack query retimes and frees the paths found.
+proc path_input_pins {path} {
+  set names {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  return $names
+}
+proc hold_fix_pin {names room} {
+  foreach name [lreverse $names] {
+    if {[get_property [get_pins $name] slack_max] >= $room} {
+      return $name
+    }
+  }
+  return ""
+}
 set hold_fixes 0
 set fast_scene [sta::find_scene [string tolower $fast_corner]]
 for {set round 1} {$round <= 4} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
-    lappend ends [get_full_name [get_property $path endpoint]]
+  set blocked 0
+  set paths [lmap path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $hold_margin] {
+    path_input_pins $path
+  }]
+  foreach names $paths {
+    set pin [hold_fix_pin $names $setup_room]
+    if {$pin eq ""} {
+      incr blocked
+    } else {
+      lappend ends $pin
+    }
+  }
+  if {$blocked} {
+    puts "Hold round $round: $blocked paths have no pin with $setup_room ps of setup slack, and keep their miss"
   }
   if {![llength $ends]} {
     break
@@ -108,12 +150,14 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "Inserted $hold_fixes delay cells for hold"
 
-# Legalize the delay cells with every old cell locked
+# Legalize the new and resized cells with every other old cell locked
 # A new net has no parasitics until it is extracted, so its wire counts as ideal here, which only adds to the
 # hold repair.
 remove_fillers
 foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED" && \
+      [lindex [dict get $cells $name] 1] == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -125,14 +169,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Unroute every net on a new or moved cell
+# Unroute every net on a new, moved or widened cell
 set changed 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name]} {
-    lassign [dict get $cells $name] location master
-    if {$location eq [$inst getLocation]} {
+    lassign [dict get $cells $name] location width
+    if {$location eq [$inst getLocation] && $width == [[$inst getMaster] getWidth]} {
       continue
     }
   }

@@ -18,6 +18,11 @@ top-place-2        0c51460   mkv_top   placement  +0.6       0            +30.9 
 lane-route-1       90da709   mkv_lane  grt        -86.9      -7,034       +10.0      209       n/a    4,486           65.7%
 top-htree-1        0c51460   mkv_top   H-tree     n/a        n/a          n/a        n/a       n/a    n/a             n/a
 top-htree-2        0c51460   mkv_top   H-tree     n/a        n/a          n/a        n/a       n/a    n/a             n/a
+lane-route-2       923b3ed   mkv_lane  ECO        -21.7      -1,086       -7.4       0         185    4,336           n/a
+top-tree-3         1a04a7c   mkv_top   tree       -107.5     -410         -3.0       n/a       n/a    9,226           63.7%
+lane-route-3       11e2246   mkv_lane  GDS        -11.8      -11.8        -1.7       0         0      4,339           63.6%
+lane-signoff-1     11e2246   mkv_lane  sign-off   -11.8      -11.8        -1.7       0         0      4,339           63.6%
+top-grt-1          11e2246   mkv_top   grt        n/a        n/a          n/a        see rec.  n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -32,3 +37,8 @@ Records
 * ``lane-route-1.rst``: the memories' pins put on the M4 tracks, and repair at global route
 * ``top-htree-1.rst``: the first H-tree of the top, whose insertion misses by about 60 ps
 * ``top-htree-2.rst``: the second H-tree, with separate trees for the gated branches, inside every clock target by estimate
+* ``lane-route-2.rst``: scan chains by clock gate and HB delay cells; the lane's first route to GDS, and the ECO stage
+* ``top-tree-3.rst``: the top's tree with the lane's views, the side channels kept free, and the column resized
+* ``lane-route-3.rst``: the lane's clock wires at legal widths, and its first clean route
+* ``lane-signoff-1.rst``: the lane's first full sign-off run
+* ``top-grt-1.rst``: the top's global route, which overflows over the banks

@@ -3,11 +3,12 @@
 set check_name hold_buffers
 source [file dirname [info script]]/check_common.tcl
 set limit [setting CHECK_LIMIT 10.0]
-set pattern [setting HOLD_PATTERN hold*]
+set patterns [setting HOLD_PATTERN {hold* eco_hold_*}]
 set block [read_checked_db [setting CHECK_DB]]
 
 # Add up the area of all logic cells and of those that hold repair inserted
-# repair_timing -hold names each buffer hold<N> and its output net net<N>.
+# repair_timing -hold names each buffer hold<N> and its output net net<N>; the flow's ECO names its delay cells
+# eco_hold_<N>.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -19,7 +20,8 @@ foreach inst [$block getInsts] {
   }
   set area [master_area $master]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match $pattern [$inst getName]]} {
+  set name [$inst getName]
+  if {[llength [lmap pattern $patterns {if {![string match $pattern $name]} continue; set pattern}]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr masters [$master getName]
@@ -29,7 +31,7 @@ if {$cell_area == 0} {
   cannot_run "no standard cells in [$block getName]"
 }
 puts [format "%s: %s has %.1f um2 of standard cells, %d hold buffers (%s) with %.1f um2" \
-  $check_name [$block getName] $cell_area $hold_count $pattern $hold_area]
+  $check_name [$block getName] $cell_area $hold_count [join $patterns {, }] $hold_area]
 dict for {name count} $masters {
   puts "$check_name:   $count x $name"
 }

@@ -10,55 +10,60 @@ merges the four lanes' results onto two 192-bit result streams, at two
 checks a cycle on hits. It is built in ASAP7 for 1.125 GHz as four
 hardened lane partitions and a top, with 20 SRAM macros.
 
-![Placed top with its four lanes](runs/mkv_top-place.png)
+![Routed lane, cells and macros](runs/mkv_lane-route.png)
 
 ## Status
 
-The design is not signed off, and the sign-off command has not yet run in
-full at either level. Both levels are placed at full size and meet setup
-at SS with ideal clocks. The lane has its clock tree, stitched scan chains
-and global routing, with 209 tracks of overflow; its first detailed route
-was stopped after ten passes with 1,618 markers left, so its GDS and views
-are still to come. The top's H-tree is scripted and inside its targets by estimate, but
-the top has not been routed. The table gives each target against the
-measured figure, with the commit and run that made it.
+The design is not signed off. The lane has reached GDS and a full sign-off
+run, whose only failures are 11.8 ps of setup at SS on one endpoint, 1.7 ps
+of hold at FF on three input registers, and slew on 74 pins at SS; each is
+a row in `signoff/pending`. The top has its scan chains, its H-tree and a
+repaired clock tree with the lane's routed views, but its global route
+overflows over the banks, so it has no GDS, no sign-off run and no flat
+timing yet. The RTL is frozen at commit 0dbad6a (see the specification,
+section RTL freeze). The table gives each target against the measured
+figure, with the run and the commit that made it; `runs/index.rst`
+describes every run.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | bench `+test=workload` (c53b9b1) |
-| Hit latency, port to port | at most 10 cycles | 9 | bench `+test=latency` (c53b9b1) |
-| Refill round trip, farthest lane | at most 10 cycles | 6 | bench `+test=latency` (c53b9b1) |
-| Setup at SS, 1.125 GHz | no negative slack | lane +0.2 ps at placement, -0.5 ps after its tree, -86.9 ps at global route; top +0.6 ps at placement | lane-route-1 (90da709), top-place-2 (0c51460) |
-| Hold at SS and FF | no negative slack | lane at global route +23.8 ps at SS, +10.0 ps at FF; top not yet timed with a tree | lane-route-1 (90da709) |
-| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | constrained; not yet timed on a layout | none |
-| Lane utilization | at least 56% | 57.9% at placement, 65.7% after tree and repair | lane-route-1 (90da709) |
-| Channels between lanes | at most 10 um | 9.72 um | top-place-2 (0c51460) |
-| SLVT share of cells | at most 28% | lane 12.6%, top 2.6% | lane-route-1, top-place-2 |
-| Clock insertion | at most 595 ps at SS and FF | lane alone 272.6 ps mean at SS; flat estimate 568 ps at SS | lane-route-1, top-htree-2 (estimate) |
-| Flat skew | at most 100 ps | about 87 ps at SS, 67 ps at FF | top-htree-2 (estimate) |
-| Spread of the four taps | at most 15 ps | 2.2 ps at SS, 1.6 ps at FF | top-htree-2 (estimate) |
-| Hold buffers | under 10% of cell area | lane 5.9% | lane-route-1 (90da709) |
-| Static IR drop | lane 1.0%, top 1.4% of each rail | not yet run | none |
-| Lane size | about 22,000 cells | 22,599 logic cells at `REFILL_SLOTS` 7 | lane-synth-sizing (48ea8b9) |
+| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-1, bench (11e2246) |
+| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-1, bench (11e2246) |
+| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-1, bench (11e2246) |
+| Setup at SS, 1.125 GHz | no negative slack | lane -11.8 ps, one endpoint; top -107.5 ps after its tree, not routed | lane-signoff-1 (11e2246); top-tree-3 (1a04a7c, estimate) |
+| Hold at SS and FF | no negative slack | lane +11.6 ps at SS, -1.7 ps at FF; top -3.0 ps at FF after its tree, not routed | lane-signoff-1 (11e2246); top-tree-3 (1a04a7c, estimate) |
+| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup +6.98 ns, shift hold -1.7 ps at FF (the fill inputs); top not timed | lane-signoff-1 (11e2246) |
+| Lane utilization | at least 56% | 63.56% of the core less its macros | own check on lane-route-3 (11e2246) |
+| Channels between lanes | at most 10 um | 9.72 um | top-tree-3 floorplan (1a04a7c) |
+| Outline aspect | about 1.4:1 | 1.50:1 (309.096 x 206.280 um) | top-tree-3 floorplan (1a04a7c) |
+| SLVT share of cells | at most 28% | lane 16.08%; top 3.3% after its tree | own check on lane-route-3 (11e2246); top-tree-3 |
+| Clock insertion | at most 595 ps at SS and FF | lane alone 240.6 ps mean at SS; flat 534.3 ps at SS by estimate | lane-signoff-1; top-tree-3 (estimate) |
+| Flat skew | at most 100 ps | 79.9 ps at SS, 62.9 ps at FF by estimate | top-tree-3 (estimate) |
+| Spread of the four taps | at most 15 ps | 1.8 ps at SS, 1.5 ps at FF by estimate | top-tree-3 (estimate) |
+| Hold buffers | under 10% of cell area | lane 2.72% | own check on lane-route-3 (11e2246) |
+| Static IR drop | lane 1.0%, top 1.4% of each rail | lane 0.58% over its own pins; top not run | lane-signoff-1 (11e2246) |
+| Lane size | about 22,000 cells | 22,595 logic cells at `REFILL_SLOTS` 7 | lane-signoff-1 (11e2246) |
 | Top size | about 16,000 cells of its own | 40,908 logic cells | top-place-2 (0c51460) |
-| Mutants caught | 85% of all, 70% in control logic | lane 28 of 30 and 18 of 20; top 27 of 30 and 19 of 20 | signoff `--only mutants` (f1350ff) |
-| Coverage | 90% of lines and branches | 100% and 100% (top) | signoff `--only coverage` (f1350ff) |
-| Sign-off | SIGNOFF PASS at both levels | not yet run in full | none |
+| Mutants caught | 85% of all, 70% in control logic | lane 93.3% and 90.0%; top 27 of 30 and 19 of 20 | lane-signoff-1 (11e2246); signoff `--only mutants` (f1350ff) |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-1 (11e2246); signoff `--only coverage` (f1350ff) |
+| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong; top not run | own check on lane-signoff-1's netlist (11e2246) |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL on slack and electrical, both listed as pending; top not run | lane-signoff-1 (11e2246) |
 
-The bench figures come from `signoff run signoff/mkv_top.toml --only
-lock,design,bench` on the RTL. The H-tree figures are estimates from
-placement parasitics, with the lane's own insertion added to the taps of a
-top placed with the placed lane's abstract. Every run of the table is
-described in `runs/index.rst`. The top is well over the requirements' size
-estimate because it holds about 14,400 flip-flops in its queues, result
-buffers, crossbar and bank registers; its locked sign-off limit plans
-32,000 cells and allows 48,000.
+The H-tree figures of the top are estimates from placement parasitics,
+with the lane's own insertion from its tree report added to the taps. The
+top is well over the requirements' size estimate because it holds about
+14,400 flip-flops in its queues, result buffers, crossbar and bank
+registers; its locked sign-off limit plans 32,000 cells and allows 48,000.
+The outline's aspect sits at the upper bound of the project's own check
+(1.3 to 1.5) since the side channels were left to the clock tree.
 
 Where a figure comes from the project's own scripts rather than the
 sign-off command (lane utilization over the core less its macros, hold
-buffer area, SLVT share, channels, clock insertion, skew and tap spread),
-the script is under `scripts/` and `make own-checks` runs them all on the
-final layouts.
+buffer area, SLVT share, channels, clock insertion, skew and tap spread,
+scan shift), the script is under `scripts/`, and `make own-checks` runs
+them all on the final layouts. Until the top is routed, the checks that
+read the top's final layout (channels, clock tree, flat timing, the top's
+scan shift) cannot run, and `make own-checks` fails on them.
 
 ## Documents
 
@@ -84,8 +89,8 @@ signed off.
 make test
 ```
 
-It runs what CI runs: `signoff run --only lock,design,bench,mutants` on
-both levels, the lane through global placement with its floorplan checks, and
+It runs what CI runs: `signoff run --only lock,design,bench,mutants,coverage`
+on both levels, the lane through global placement with its floorplan checks, and
 `signoff run --early` on the placed lane and the synthesized top.
 `make model` runs the protocol models, `make bench` the bench alone, and
 `make signoff` rebuilds every level and runs the whole sign-off.
