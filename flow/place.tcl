@@ -49,7 +49,14 @@ write_stage 4_place.odb
 # Hold the placed level to the flow's checks
 set faults {}
 set count [unconstrained_endpoints $out/reports/place_unconstrained.txt]
-lappend figures unconstrained_endpoints $count
+# Scan outputs carry nothing before the chains are stitched after placement, and the top's outputs of the lanes'
+# chains pass through the lane's placed abstract, which is written before the lane's own stitching. They are
+# counted apart and left to the later stages, which read the lane's routed views.
+set file [open $out/reports/place_unconstrained.txt]
+set scan_outputs [llength [regexp -all -inline -line {^\s*scan_out\[[0-9]+\]\s*$} [read $file]]]
+close $file
+set count [expr {$count - $scan_outputs}]
+lappend figures unconstrained_endpoints $count unstitched_scan_outputs $scan_outputs
 if {$count} {
   lappend faults "$count unconstrained endpoints, listed in $out/reports/place_unconstrained.txt"
 }

@@ -6,7 +6,8 @@ commit it ran on. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV
 and 27 ps of setup uncertainty. Before the clock tree, clocks are ideal and
 wires are estimated from placement. Overflow and DRC count only once a
 level is routed. A record of each run that decided something follows the
-table.
+table. A commit marked * ran with a change in the working tree that its
+record describes.
 
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 Run                Commit    Level     Stage      WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC    Cell area um2   Utilization
@@ -23,6 +24,8 @@ top-tree-3         1a04a7c   mkv_top   tree       -107.5     -410         -3.0  
 lane-route-3       11e2246   mkv_lane  GDS        -11.8      -11.8        -1.7       0         0      4,339           63.6%
 lane-signoff-1     11e2246   mkv_lane  sign-off   -11.8      -11.8        -1.7       0         0      4,339           63.6%
 top-grt-1          11e2246   mkv_top   grt        n/a        n/a          n/a        see rec.  n/a    n/a             n/a
+lane-signoff-2     0b4044c   mkv_lane  sign-off   -18.9      -49.0        +0.5       0         0      4,342           63.6%
+top-grt-2          0b4044c*  mkv_top   grt        -106.4     -730.6       +7.2       517       n/a    see rec.        see rec.
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -42,3 +45,5 @@ Records
 * ``lane-route-3.rst``: the lane's clock wires at legal widths, and its first clean route
 * ``lane-signoff-1.rst``: the lane's first full sign-off run
 * ``top-grt-1.rst``: the top's global route, which overflows over the banks
+* ``top-grt-2.rst``: request and result pins packed into the middle band, which overflows at the die's edges
+* ``lane-signoff-2.rst``: the lane's sign-off run after the routed ECO's delay cells

@@ -5,16 +5,16 @@ mkv_lane,bench_hit_cycles,4000
 mkv_lane,bench_hit_latency_cycles,9
 mkv_lane,bench_random_qp_checks_per_cycle_x1000,1950
 mkv_lane,bench_refill_latency_cycles,6
-mkv_lane,cell_area_um2,4339.04
+mkv_lane,cell_area_um2,4342.35
 mkv_lane,core_area_um2,9153.91
 mkv_lane,die_area_um2,9361.76
 mkv_lane,excepted_endpoints,196
 mkv_lane,exceptions,14
-mkv_lane,hold_slack_ns,-0.001694
+mkv_lane,hold_slack_ns,0.000502
 mkv_lane,max_delays_ns,28.114
 mkv_lane,period_ns,0.888
-mkv_lane,power_mw,44.0493
-mkv_lane,setup_slack_ns,-0.011826
+mkv_lane,power_mw,44.0499
+mkv_lane,setup_slack_ns,-0.018871
 mkv_lane,synth_cells,24791
 mkv_lane,timed_endpoints,22512
-mkv_lane,wire_length_um,209015
+mkv_lane,wire_length_um,209068

@@ -120,11 +120,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Place the ports
 # Requests enter on the west edge and results leave on the east edge, over the lanes on M6. Updates, the clock and
 # the reset use the south edge of the column, the ring and scan its north edge, all on M7.
+# Request and result pins stand about port_track_step M6 tracks apart, centred on the middle band. Spread over the
+# whole edge, eight tracks apart, a third of them crossed a bank on M6, the only east-west layer over a bank,
+# beside the lane pins that face it, and global routing overflowed there (top-grt-1). Packed into the band, about
+# two tracks apart, they overflowed the gcells at the die's edge, where M6 keeps three tracks a gcell (top-grt-2).
 set column_low [expr {$lane_width + $lane_gap}]
 set column_high [expr {$die_width - $lane_width - $lane_gap}]
 set middle [expr {$die_width / 2}]
-spread_pins [ports_in_order {req0_valid req0_ready req0_data* req1_valid req1_ready req1_data*}] west $request_layer 2.0 [expr {$die_height - 2.0}] $pin_depth
-spread_pins [ports_in_order {res0_valid res0_ready res0_data* res1_valid res1_ready res1_data*}] east $result_layer 2.0 [expr {$die_height - 2.0}] $pin_depth
+proc port_span {pins layer_name} {
+  global die_height band port_track_step
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [$grid getGridY]
+  set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set half [expr {max($band / 2.0, ($port_track_step * ([llength $pins] + 1)) * $pitch / 2.0)}]
+  return [list [expr {$die_height / 2.0 - $half}] [expr {$die_height / 2.0 + $half}]]
+}
+set request_pins [ports_in_order {req0_valid req0_ready req0_data* req1_valid req1_ready req1_data*}]
+set result_pins [ports_in_order {res0_valid res0_ready res0_data* res1_valid res1_ready res1_data*}]
+spread_pins $request_pins west $request_layer {*}[port_span $request_pins $request_layer] $pin_depth
+spread_pins $result_pins east $result_layer {*}[port_span $result_pins $result_layer] $pin_depth
 set update_pins [ports_in_order {upd_valid upd_ready upd_done upd_index* upd_data*}]
 set half [expr {[llength $update_pins] / 2}]
 spread_pins [lrange $update_pins 0 [expr {$half - 1}]] south $update_layer $column_low [expr {$middle - 2.0}] $pin_depth

@@ -53,6 +53,8 @@ set update_layer M7
 set ring_layer M7
 set clock_layer M7
 set pin_depth 0.320
+# Request and result pins, M6 tracks from one to the next (see the floorplan)
+set port_track_step 4.0
 
 # Power feed
 set bump_pitch 50.0

@@ -15,13 +15,13 @@ hardened lane partitions and a top, with 20 SRAM macros.
 ## Status
 
 The design is not signed off. The lane has reached GDS and a full sign-off
-run, whose only failures are 11.8 ps of setup at SS on one endpoint, 1.7 ps
-of hold at FF on three input registers, and slew on 74 pins at SS; each is
-a row in `signoff/pending`. The top has its scan chains, its H-tree and a
-repaired clock tree with the lane's routed views, but its global route
-overflows over the banks, so it has no GDS, no sign-off run and no flat
-timing yet. The RTL is frozen at commit 0dbad6a (see the specification,
-section RTL freeze). The table gives each target against the measured
+run, whose only failures are 18.9 ps of setup at SS on six endpoints and
+slew on 8 pins at SS; each is a row in `signoff/pending`. The top has its
+scan chains, its H-tree and a repaired clock tree with the lane's routed
+views, but its global route still overflows (at the banks in top-grt-1,
+at the die's edges in top-grt-2), so it has no GDS, no sign-off run and no
+flat timing yet. The RTL is frozen at commit 0dbad6a (see the
+specification, section RTL freeze). The table gives each target against the measured
 figure, with the run and the commit that made it; `runs/index.rst`
 describes every run.
 
@@ -30,24 +30,27 @@ describes every run.
 | Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-1, bench (11e2246) |
 | Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-1, bench (11e2246) |
 | Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-1, bench (11e2246) |
-| Setup at SS, 1.125 GHz | no negative slack | lane -11.8 ps, one endpoint; top -107.5 ps after its tree, not routed | lane-signoff-1 (11e2246); top-tree-3 (1a04a7c, estimate) |
-| Hold at SS and FF | no negative slack | lane +11.6 ps at SS, -1.7 ps at FF; top -3.0 ps at FF after its tree, not routed | lane-signoff-1 (11e2246); top-tree-3 (1a04a7c, estimate) |
-| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup +6.98 ns, shift hold -1.7 ps at FF (the fill inputs); top not timed | lane-signoff-1 (11e2246) |
-| Lane utilization | at least 56% | 63.56% of the core less its macros | own check on lane-route-3 (11e2246) |
+| Setup at SS, 1.125 GHz | no negative slack | lane -18.9 ps, six endpoints; top -106.4 ps after its tree, not routed | lane-signoff-2 (0b4044c); top-grt-2 (0b4044c*, estimate) |
+| Hold at SS and FF | no negative slack | lane +16.5 ps at SS, +0.5 ps at FF; top +7.2 ps at FF after its tree, not routed | lane-signoff-2 (0b4044c); top-grt-2 (0b4044c*, estimate) |
+| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup +6.98 ns, shift hold +0.5 ps at FF; top not timed | lane-signoff-2 (0b4044c) |
+| Lane utilization | at least 56% | 63.61% of the core less its macros | own check on lane-signoff-2's layout (0b4044c) |
 | Channels between lanes | at most 10 um | 9.72 um | top-tree-3 floorplan (1a04a7c) |
 | Outline aspect | about 1.4:1 | 1.50:1 (309.096 x 206.280 um) | top-tree-3 floorplan (1a04a7c) |
-| SLVT share of cells | at most 28% | lane 16.08%; top 3.3% after its tree | own check on lane-route-3 (11e2246); top-tree-3 |
-| Clock insertion | at most 595 ps at SS and FF | lane alone 240.6 ps mean at SS; flat 534.3 ps at SS by estimate | lane-signoff-1; top-tree-3 (estimate) |
+| SLVT share of cells | at most 28% | lane 16.07%; top 3.3% after its tree | own check on lane-signoff-2's layout (0b4044c); top-tree-3 |
+| Clock insertion | at most 595 ps at SS and FF | lane alone 240.8 ps mean at SS; flat 534.3 ps at SS by estimate | lane-signoff-2; top-tree-3 (estimate) |
 | Flat skew | at most 100 ps | 79.9 ps at SS, 62.9 ps at FF by estimate | top-tree-3 (estimate) |
 | Spread of the four taps | at most 15 ps | 1.8 ps at SS, 1.5 ps at FF by estimate | top-tree-3 (estimate) |
-| Hold buffers | under 10% of cell area | lane 2.72% | own check on lane-route-3 (11e2246) |
-| Static IR drop | lane 1.0%, top 1.4% of each rail | lane 0.58% over its own pins; top not run | lane-signoff-1 (11e2246) |
+| Hold buffers | under 10% of cell area | lane 2.78% | own check on lane-signoff-2's layout (0b4044c) |
+| Static IR drop | lane 1.0%, top 1.4% of each rail | lane 0.58% over its own pins; top not run | lane-signoff-2 (0b4044c) |
 | Lane size | about 22,000 cells | 22,595 logic cells at `REFILL_SLOTS` 7 | lane-signoff-1 (11e2246) |
 | Top size | about 16,000 cells of its own | 40,908 logic cells | top-place-2 (0c51460) |
 | Mutants caught | 85% of all, 70% in control logic | lane 93.3% and 90.0%; top 27 of 30 and 19 of 20 | lane-signoff-1 (11e2246); signoff `--only mutants` (f1350ff) |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-1 (11e2246); signoff `--only coverage` (f1350ff) |
-| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong; top not run | own check on lane-signoff-1's netlist (11e2246) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL on slack and electrical, both listed as pending; top not run | lane-signoff-1 (11e2246) |
+| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong; top not run | own check on lane-signoff-2's netlist (0b4044c) |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL on slack (setup at SS, pending) and open on electrical (slew, pending); top not run | lane-signoff-2 (0b4044c) |
+
+A commit marked * ran with a change in the working tree that its run
+record describes.
 
 The H-tree figures of the top are estimates from placement parasitics,
 with the lane's own insertion from its tree report added to the taps. The
