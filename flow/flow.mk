@@ -20,7 +20,7 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-abstract lane-stitch lane-tree lane-clock lane-grt
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco
-.PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative
+.PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative
 
 $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
 	@mkdir -p $(dir $@)
@@ -165,6 +165,10 @@ flow-negative-test: lane-place
 	else \
 	  echo "flow-negative-test: check_floorplan failed on the moved pin, as it must"; \
 	fi
+
+# The top's pin-to-strap check, seen to fail on a pin moved onto a strap (it runs inside the top's pdn stage)
+top-pin-straps-negative: top-pdn
+	env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) $(OPENROAD) -no_init -exit tests/cases/pin_on_strap.tcl
 
 check-floorplan: lane-check
 

@@ -35,7 +35,4 @@ about two tracks apart, bring four or five wires a gcell.
 Next
 ----
 
-The pins go four tracks apart, centred on the band (y = 53.3 to 152.9 um):
-about two wires a gcell at the edge, and about 120 of the 388 wires of
-each edge over a bank's end, against about 160 in top-grt-1 (run
-top-grt-3).
+The pins went four tracks apart, centred on the band (top-grt-3).

@@ -123,26 +123,97 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Request and result pins stand about port_track_step M6 tracks apart, centred on the middle band. Spread over the
 # whole edge, eight tracks apart, a third of them crossed a bank on M6, the only east-west layer over a bank,
 # beside the lane pins that face it, and global routing overflowed there (top-grt-1). Packed into the band, about
-# two tracks apart, they overflowed the gcells at the die's edge, where M6 keeps three tracks a gcell (top-grt-2).
+# two tracks apart, they overflowed the gcells at the die's edge (top-grt-2).
+# The M6 and M7 straps of the power grid run to the die's edge, so pins take only the tracks that keep a free
+# track between them and a strap: before this, a quarter of the M6 pins, and the clock pin, lay on a strap.
 set column_low [expr {$lane_width + $lane_gap}]
 set column_high [expr {$die_width - $lane_width - $lane_gap}]
 set middle [expr {$die_width / 2}]
-proc port_span {pins layer_name} {
+
+# Tell whether a track at this coordinate across a layer's straps comes within a free track of one of them
+# The straps are those that the power grid draws (flow/mkv_top/pdn.tcl): pairs from the core's lower edge at a
+# quarter pitch, the second strap one width and one spacing after the first.
+proc near_strap {layer_name coordinate track_pitch} {
+  global grid_straps core_margin
+  if {![dict exists $grid_straps $layer_name]} {
+    return 0
+  }
+  lassign [dict get $grid_straps $layer_name] width spacing pitch
+  set first [expr {$core_margin + $pitch / 4.0}]
+  set phase [expr {fmod($coordinate - $first + 10 * $pitch, $pitch)}]
+  foreach centre [list 0.0 [expr {$width + $spacing}] $pitch] {
+    if {abs($phase - $centre) < $width / 2.0 + 2 * $track_pitch} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# List a layer's tracks along an edge between two coordinates, leaving out those near a strap
+proc free_tracks {edge layer_name low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+  set free {}
+  foreach track $tracks {
+    set along [expr {$track / double($dbu)}]
+    if {$along >= $low && $along <= $high && ![near_strap $layer_name $along $pitch]} {
+      lappend free $along
+    }
+  }
+  return $free
+}
+
+# Spread pins evenly over the free tracks of one stretch of an edge, with a free track between pins at least
+proc spread_free_pins {pins edge layer_name low high depth} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[[[ord::get_db_tech] findLayer $layer_name] getWidth] / double($dbu)}]
+  set free [free_tracks $edge $layer_name $low $high]
+  set count [llength $pins]
+  set step [expr {$count > 1 ? double([llength $free] - 1) / ($count - 1) : 0}]
+  if {[llength $free] < $count || ($count > 1 && $step < 2)} {
+    error "$edge edge from $low to $high um has [llength $free] free $layer_name tracks for $count pins"
+  }
+  set index 0
+  foreach pin $pins {
+    set along [lindex $free [expr {$count > 1 ? int(round($index * $step)) : [llength $free] / 2}]]
+    switch $edge {
+      west {set location [list [expr {[$die xMin] / double($dbu) + $depth / 2}] $along]}
+      east {set location [list [expr {[$die xMax] / double($dbu) - $depth / 2}] $along]}
+      south {set location [list $along [expr {[$die yMin] / double($dbu) + $depth / 2}]]}
+      north {set location [list $along [expr {[$die yMax] / double($dbu) - $depth / 2}]]}
+    }
+    set size [expr {$edge in {west east} ? [list $depth $width] : [list $width $depth]}]
+    place_pin -pin_name $pin -layer $layer_name -location $location -pin_size $size -force_to_die_boundary -placed_status
+    incr index
+  }
+  puts [format "Placed %d pins on %s along the %s edge from %.1f to %.1f um, one each %.1f free tracks of %d" \
+    $count $layer_name $edge $low $high $step [llength $free]]
+}
+
+# Centre a stretch of an edge on the middle band, wide enough for port_track_step free tracks a pin
+proc port_span {edge pins layer_name} {
   global die_height band port_track_step
-  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set tracks [$grid getGridY]
-  set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set half [expr {max($band / 2.0, ($port_track_step * ([llength $pins] + 1)) * $pitch / 2.0)}]
+  set half [expr {$band / 2.0}]
+  while {[llength [free_tracks $edge $layer_name [expr {$die_height / 2.0 - $half}] [expr {$die_height / 2.0 + $half}]]] \
+      < $port_track_step * [llength $pins]} {
+    set half [expr {$half + 0.5}]
+  }
   return [list [expr {$die_height / 2.0 - $half}] [expr {$die_height / 2.0 + $half}]]
 }
 set request_pins [ports_in_order {req0_valid req0_ready req0_data* req1_valid req1_ready req1_data*}]
 set result_pins [ports_in_order {res0_valid res0_ready res0_data* res1_valid res1_ready res1_data*}]
-spread_pins $request_pins west $request_layer {*}[port_span $request_pins $request_layer] $pin_depth
-spread_pins $result_pins east $result_layer {*}[port_span $result_pins $result_layer] $pin_depth
+spread_free_pins $request_pins west $request_layer {*}[port_span west $request_pins $request_layer] $pin_depth
+spread_free_pins $result_pins east $result_layer {*}[port_span east $result_pins $result_layer] $pin_depth
 set update_pins [ports_in_order {upd_valid upd_ready upd_done upd_index* upd_data*}]
 set half [expr {[llength $update_pins] / 2}]
-spread_pins [lrange $update_pins 0 [expr {$half - 1}]] south $update_layer $column_low [expr {$middle - 2.0}] $pin_depth
-spread_pins [list clk rst_n] south $clock_layer [expr {$middle - 0.1}] [expr {$middle + 0.5}] $pin_depth
-spread_pins [lrange $update_pins $half end] south $update_layer [expr {$middle + 2.0}] $column_high $pin_depth
-spread_pins [ports_in_order {ring_clk ring_rst_n ring_in ring_shift ring_update ring_out scan_en test_mode scan_in* scan_out*}] \
+# The clock and reset take the free tracks nearest the south midpoint, below the H-tree's root buffer
+spread_free_pins [lrange $update_pins 0 [expr {$half - 1}]] south $update_layer $column_low [expr {$middle - 2.0}] $pin_depth
+spread_free_pins [list clk rst_n] south $clock_layer [expr {$middle - 1.5}] [expr {$middle + 1.5}] $pin_depth
+spread_free_pins [lrange $update_pins $half end] south $update_layer [expr {$middle + 2.0}] $column_high $pin_depth
+spread_free_pins [ports_in_order {ring_clk ring_rst_n ring_in ring_shift ring_update ring_out scan_en test_mode scan_in* scan_out*}] \
   north $ring_layer $column_low $column_high $pin_depth

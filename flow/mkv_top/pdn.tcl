@@ -41,6 +41,14 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
+# Hold every pin clear of the straps of its layer, which run to the die's edge
+source flow/pin_straps.tcl
+set clashes [pins_on_straps]
+if {[llength $clashes]} {
+  error "[llength $clashes] pins lie on or beside a power strap, first [lindex $clashes 0]"
+}
+puts "No pin lies on or beside a power strap"
+
 # Write the bump feed points
 # Bumps of each supply stand on a square grid at the bump pitch, those of VSS offset by half a pitch both ways. Each
 # feeds the M9 straps of its net under its pad, at the bump's centre.

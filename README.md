@@ -18,9 +18,10 @@ The design is not signed off. The lane has reached GDS and a full sign-off
 run, whose only failures are 18.9 ps of setup at SS on six endpoints and
 slew on 8 pins at SS; each is a row in `signoff/pending`. The top has its
 scan chains, its H-tree and a repaired clock tree with the lane's routed
-views, but its global route still overflows (at the banks in top-grt-1,
-at the die's edges in top-grt-2), so it has no GDS, no sign-off run and no
-flat timing yet. The RTL is frozen at commit 0dbad6a (see the
+views, but its global route has not yet ended without overflow (at the
+banks in top-grt-1, at the die's edges in top-grt-2), and top-grt-3 found
+pins on the power straps, now kept clear; so it has no GDS, no sign-off
+run and no flat timing yet. The RTL is frozen at commit 0dbad6a (see the
 specification, section RTL freeze). The table gives each target against the measured
 figure, with the run and the commit that made it; `runs/index.rst`
 describes every run.
