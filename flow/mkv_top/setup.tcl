@@ -92,7 +92,10 @@ set hold_margin 10
 # Routing
 # Over the banks and the lanes only M6 runs east-west, and the first global route of the top overflowed there,
 # over the banks, at 30% derating. The upper layers carry only long wires, so they keep more of their tracks.
-set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.05 M7 0.05}
+# The column's north-south wires crowd M3 and M5 in the middle band and the logic strip, while M7 carries 16% of
+# its tracks: with 0.15 on M3 and M5 and none on M7, the first routing iteration overflowed by 174 tracks in place
+# of 835 (top-grt-4).
+set layer_adjustment {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.05 M7 0.0}
 # Each flavour needs its own fill, since the placer keeps a flavour's cells apart from the others.
 set fill_cells {}
 foreach vt $vt_list {
