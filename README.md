@@ -18,10 +18,10 @@ The design is not signed off. The lane has reached GDS and a full sign-off
 run, whose only failures are 18.9 ps of setup at SS on six endpoints and
 slew on 8 pins at SS; each is a row in `signoff/pending`. The top has its
 scan chains, its H-tree and a repaired clock tree with the lane's routed
-views, but its global route has not yet ended without overflow (at the
-banks in top-grt-1, at the die's edges in top-grt-2), and top-grt-3 found
-pins on the power straps, now kept clear; so it has no GDS, no sign-off
-run and no flat timing yet. The RTL is frozen at commit 0dbad6a (see the
+views, and a global route without overflow (top-grt-5, after pins were
+kept clear of the power straps and the derating of M3, M5 and M7 was
+lowered), with -121.2 ps of setup at SS; it has no detailed route, GDS,
+sign-off run or flat timing yet. The RTL is frozen at commit 0dbad6a (see the
 specification, section RTL freeze). The table gives each target against the measured
 figure, with the run and the commit that made it; `runs/index.rst`
 describes every run.
@@ -31,13 +31,13 @@ describes every run.
 | Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-1, bench (11e2246) |
 | Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-1, bench (11e2246) |
 | Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-1, bench (11e2246) |
-| Setup at SS, 1.125 GHz | no negative slack | lane -18.9 ps, six endpoints; top -106.4 ps after its tree, not routed | lane-signoff-2 (0b4044c); top-grt-2 (0b4044c*, estimate) |
-| Hold at SS and FF | no negative slack | lane +16.5 ps at SS, +0.5 ps at FF; top +7.2 ps at FF after its tree, not routed | lane-signoff-2 (0b4044c); top-grt-2 (0b4044c*, estimate) |
+| Setup at SS, 1.125 GHz | no negative slack | lane -18.9 ps, six endpoints; top -121.2 ps at global route | lane-signoff-2 (0b4044c); top-grt-5 (4b0c6e7, estimate) |
+| Hold at SS and FF | no negative slack | lane +16.5 ps at SS, +0.5 ps at FF; top +19.0 ps at SS, -0.5 ps at FF at global route | lane-signoff-2 (0b4044c); top-grt-5 (4b0c6e7, estimate) |
 | Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup +6.98 ns, shift hold +0.5 ps at FF; top not timed | lane-signoff-2 (0b4044c) |
 | Lane utilization | at least 56% | 63.61% of the core less its macros | own check on lane-signoff-2's layout (0b4044c) |
 | Channels between lanes | at most 10 um | 9.72 um | top-tree-3 floorplan (1a04a7c) |
 | Outline aspect | about 1.4:1 | 1.50:1 (309.096 x 206.280 um) | top-tree-3 floorplan (1a04a7c) |
-| SLVT share of cells | at most 28% | lane 16.07%; top 3.3% after its tree | own check on lane-signoff-2's layout (0b4044c); top-tree-3 |
+| SLVT share of cells | at most 28% | lane 16.07%; top 3.4% at global route | own check on lane-signoff-2's layout (0b4044c); top-grt-5 |
 | Clock insertion | at most 595 ps at SS and FF | lane alone 240.8 ps mean at SS; flat 534.3 ps at SS by estimate | lane-signoff-2; top-tree-3 (estimate) |
 | Flat skew | at most 100 ps | 79.9 ps at SS, 62.9 ps at FF by estimate | top-tree-3 (estimate) |
 | Spread of the four taps | at most 15 ps | 1.8 ps at SS, 1.5 ps at FF by estimate | top-tree-3 (estimate) |
@@ -49,9 +49,6 @@ describes every run.
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-1 (11e2246); signoff `--only coverage` (f1350ff) |
 | Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong; top not run | own check on lane-signoff-2's netlist (0b4044c) |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL on slack (setup at SS, pending) and open on electrical (slew, pending); top not run | lane-signoff-2 (0b4044c) |
-
-A commit marked * ran with a change in the working tree that its run
-record describes.
 
 The H-tree figures of the top are estimates from placement parasitics,
 with the lane's own insertion from its tree report added to the taps. The
