@@ -29,6 +29,7 @@ top-grt-2          0b4044c*  mkv_top   grt        -106.4     -730.6       +7.2  
 top-grt-3          e1c51a3   mkv_top   grt        -109.4     -292.9       -1.8       see rec.  n/a    see rec.        63.3%
 top-grt-4          64c17bb   mkv_top   grt        -138.9     -553.8       +2.8       see rec.  n/a    see rec.        63.3%
 top-grt-5          4b0c6e7   mkv_top   grt        -121.2     -16,445      -0.5       0         n/a    9,336           64.4%
+top-route-1        4b0c6e7   mkv_top   route      n/a        n/a          n/a        0         n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -52,4 +53,5 @@ Records
 * ``top-grt-3.rst``: pins four tracks apart, and 188 pins found on or beside the power straps
 * ``top-grt-4.rst``: pins clear of the straps; a lower derating on M3, M5 and M7 cuts the first iteration's overflow fivefold
 * ``top-grt-5.rst``: the top's first global route without overflow
+* ``top-route-1.rst``: the top's first detailed route, its first four passes
 * ``lane-signoff-2.rst``: the lane's sign-off run after the routed ECO's delay cells
