@@ -53,5 +53,5 @@ Records
 * ``top-grt-3.rst``: pins four tracks apart, and 188 pins found on or beside the power straps
 * ``top-grt-4.rst``: pins clear of the straps; a lower derating on M3, M5 and M7 cuts the first iteration's overflow fivefold
 * ``top-grt-5.rst``: the top's first global route without overflow
-* ``top-route-1.rst``: the top's first detailed route, its first four passes
+* ``top-route-1.rst``: the top's first detailed route, its first five passes
 * ``lane-signoff-2.rst``: the lane's sign-off run after the routed ECO's delay cells

@@ -3,7 +3,7 @@ First detailed route of the top
 
 The route stage (24 passes at most, 8 threads) started from top-grt-5's
 database on commit 4b0c6e7. This record was written while the run was
-still going, after its fourth pass; the run was not carried to its end,
+still going, after its fifth pass; the run was not carried to its end,
 so the top has no routed database yet.
 
 ==========  ==========  ==============
@@ -13,12 +13,13 @@ Pass        Markers     Elapsed
 1           25,966      about 13 min
 2           23,561      about 13 min
 3           11,673      12.7 min
+4           10,058      8.2 min
 ==========  ==========  ==============
 
 For comparison, the lane's route (lane-route-3) began at 14,465 markers
 and reached 0 in eight passes of about 2 minutes each.
 
-After pass 3 most markers lie on M4 and M5:
+After pass 3 most markers lay on M4 and M5:
 
 =================  ======  ======
 Marker             M4      M5

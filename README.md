@@ -21,7 +21,7 @@ scan chains, its H-tree and a repaired clock tree with the lane's routed
 views, and a global route without overflow (top-grt-5, after pins were
 kept clear of the power straps and the derating of M3, M5 and M7 was
 lowered), with -121.2 ps of setup at SS. Its first detailed route went
-from 59,529 markers to 11,673 in four passes and was not carried to its
+from 59,529 markers to 10,058 in five passes and was not carried to its
 end (top-route-1), so the top has no GDS, sign-off run or flat timing
 yet. The RTL is frozen at commit 0dbad6a (see the
 specification, section RTL freeze). The table gives each target against the measured
