@@ -20,7 +20,7 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-abstract lane-stitch lane-tree lane-clock lane-grt
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco
-.PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative
+.PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative top-bank-tracks-negative
 
 $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
 	@mkdir -p $(dir $@)
@@ -110,7 +110,7 @@ top-scan: top-synth lane-abstract
 	$(call openroad_stage,mkv_top,$(TOP_OUT),scan.tcl,1_scan.v,$(TOP_OUT)/1_synth.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 
 top-floorplan: top-scan
-	$(call openroad_stage,mkv_top,$(TOP_OUT),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl $(TOP_OUT)/1_scan.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl flow/macro_tracks.tcl $(TOP_OUT)/1_scan.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
 
 top-pdn: top-floorplan
 	$(call openroad_stage,mkv_top,$(TOP_OUT),pdn.tcl,3_pdn.odb,flow/mkv_top/pdn.tcl $(TOP_OUT)/2_floorplan.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
@@ -169,6 +169,10 @@ flow-negative-test: lane-place
 # The top's pin-to-strap check, seen to fail on a pin moved onto a strap (it runs inside the top's pdn stage)
 top-pin-straps-negative: top-pdn
 	env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) $(OPENROAD) -no_init -exit tests/cases/pin_on_strap.tcl
+
+# The top's macro-pin track check, seen to fail on a bank moved off the M4 tracks (it runs inside the top's floorplan stage)
+top-bank-tracks-negative: top-floorplan
+	env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) $(OPENROAD) -no_init -exit tests/cases/bank_off_track.tcl
 
 check-floorplan: lane-check
 

@@ -14,7 +14,8 @@ global_connect
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # The number of passes is bounded, so that a route that does not converge still ends with its markers written.
 set route_passes 24
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_passes -verbose 1
+# The markers are also written after every pass (route_drc.rpt-N), so that where they lie can be read while the route runs.
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed routing left $violations violations"
 

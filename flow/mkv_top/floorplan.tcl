@@ -83,10 +83,31 @@ set west_x [expr {$lane_width + $lane_gap}]
 set east_x [expr {$die_width - $lane_width - $lane_gap - $bank_width}]
 set north_y [expr {$die_height - $core_margin - $bank_height}]
 set spots [list [list $west_x $north_y MY] [list $east_x $north_y R0] [list $west_x $core_margin MY] [list $east_x $core_margin R0]]
+# Each bank then moves, inward from the core's edge, by the least step that puts its M4 pins' centres on M4 tracks.
+# Banks at the core's edge left every pin 12 nm off its track, and the first detailed route met about 11,000
+# markers at the banks' pin edges, rectangle-only and end-of-line ones on M4 among them.
+source flow/macro_tracks.tcl
+set m4 [$tech findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
 foreach inst $banks spot $spots {
   lassign $spot x y orient
-  place_macro -macro_name [$inst getName] -location [list [expr {round($x / 0.054) * 0.054}] $y] -orientation $orient -exact
+  set x [expr {round($x / 0.054) * 0.054}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set step [track_step [lindex [pin_centres $inst $m4] 0 1] $m4]
+  if {$step} {
+    set shift [expr {$y == $core_margin ? $step : $step - $m4_pitch}]
+    lassign [$inst getLocation] location_x location_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $location_x [expr {int(round($location_y + $shift))}]
+    set y [expr {$y + $shift / double($dbu)}]
+  }
   $inst setPlacementStatus FIRM
+  puts [format "Bank %s %s at (%.3f, %.3f) um" [$inst getName] $orient $x $y]
+}
+set off_tracks [macro_pins_off_tracks $banks M4]
+if {[llength $off_tracks]} {
+  error "[llength $off_tracks] bank pins off the M4 tracks, first [lindex $off_tracks 0]"
 }
 
 # Keep cells out of a halo round each macro and drop rows too short for a tap
