@@ -30,6 +30,7 @@ top-grt-3          e1c51a3   mkv_top   grt        -109.4     -292.9       -1.8  
 top-grt-4          64c17bb   mkv_top   grt        -138.9     -553.8       +2.8       see rec.  n/a    see rec.        63.3%
 top-grt-5          4b0c6e7   mkv_top   grt        -121.2     -16,445      -0.5       0         n/a    9,336           64.4%
 top-route-1        4b0c6e7   mkv_top   route      n/a        n/a          n/a        0         n/a    n/a             n/a
+top-route-2        eb8e3f8*  mkv_top   route      n/a        n/a          n/a        0         n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -54,4 +55,5 @@ Records
 * ``top-grt-4.rst``: pins clear of the straps; a lower derating on M3, M5 and M7 cuts the first iteration's overflow fivefold
 * ``top-grt-5.rst``: the top's first global route without overflow
 * ``top-route-1.rst``: the top's first detailed route, its first five passes
+* ``top-route-2.rst``: the route's markers after its second pass, and the banks' pins off their M4 tracks
 * ``lane-signoff-2.rst``: the lane's sign-off run after the routed ECO's delay cells
