@@ -32,7 +32,7 @@ top-grt-5          4b0c6e7   mkv_top   grt        -121.2     -16,445      -0.5  
 top-route-1        4b0c6e7   mkv_top   route      n/a        n/a          n/a        0         n/a    n/a             n/a
 top-route-2        eb8e3f8*  mkv_top   route      n/a        n/a          n/a        0         n/a    n/a             n/a
 top-grt-6          4babc69   mkv_top   grt        -129.8     -482.3       -40.0      0         n/a    9,342           64.5%
-top-route-3        4babc69   mkv_top   route      n/a        n/a          n/a        0         0      n/a             n/a
+top-route-3        4babc69   mkv_top   route      -118.5     -7,240.0     -31.2      0         0      n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core

@@ -31,3 +31,8 @@ logic strip (x 120 to 180 um, y 0 to 40 um). The top's south edge holds
 column, and their wires enter the strip between the two south banks. The
 last ten markers before pass 22 were shorts and spacing against VDD and
 VSS on M3.
+
+The ECO stage extracts the routed database before it changes anything.
+Its timing of that extraction (flow's own, both corners in one session):
+setup at SS -118.5 ps (TNS -7,240.0 ps), hold at SS -9.2 ps, setup at FF
++65.5 ps, hold at FF -31.2 ps (TNS -113.8 ps).

@@ -18,12 +18,11 @@ The design is not signed off. The lane has reached GDS and a full sign-off
 run, whose only failures are 18.9 ps of setup at SS on six endpoints and
 slew on 8 pins at SS; each is a row in `signoff/pending`. The top has its
 scan chains, its H-tree and a repaired clock tree with the lane's routed
-views, and a global route without overflow (top-grt-5, after pins were
-kept clear of the power straps and the derating of M3, M5 and M7 was
-lowered), with -121.2 ps of setup at SS. Its first detailed route went
-from 59,529 markers to 10,058 in five passes and was not carried to its
-end (top-route-1), so the top has no GDS, sign-off run or flat timing
-yet. The RTL is frozen at commit 0dbad6a (see the
+views, a global route without overflow (top-grt-6) and a detailed route
+without markers (top-route-3), both on commit 4babc69, once its banks'
+pins were put on the M4 tracks. On the extracted route, before the ECO,
+setup at SS is -118.5 ps and hold at FF -31.2 ps. The top has no GDS,
+sign-off run or flat timing yet. The RTL is frozen at commit 0dbad6a (see the
 specification, section RTL freeze). The table gives each target against the measured
 figure, with the run and the commit that made it; `runs/index.rst`
 describes every run.
@@ -33,13 +32,13 @@ describes every run.
 | Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-1, bench (11e2246) |
 | Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-1, bench (11e2246) |
 | Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-1, bench (11e2246) |
-| Setup at SS, 1.125 GHz | no negative slack | lane -18.9 ps, six endpoints; top -121.2 ps at global route | lane-signoff-2 (0b4044c); top-grt-5 (4b0c6e7, estimate) |
-| Hold at SS and FF | no negative slack | lane +16.5 ps at SS, +0.5 ps at FF; top +19.0 ps at SS, -0.5 ps at FF at global route | lane-signoff-2 (0b4044c); top-grt-5 (4b0c6e7, estimate) |
+| Setup at SS, 1.125 GHz | no negative slack | lane -18.9 ps, six endpoints; top -118.5 ps on the extracted route, before its ECO | lane-signoff-2 (0b4044c); top-route-3 (4babc69, flow's own timing) |
+| Hold at SS and FF | no negative slack | lane +16.5 ps at SS, +0.5 ps at FF; top -9.2 ps at SS, -31.2 ps at FF on the extracted route, before its ECO | lane-signoff-2 (0b4044c); top-route-3 (4babc69, flow's own timing) |
 | Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup +6.98 ns, shift hold +0.5 ps at FF; top not timed | lane-signoff-2 (0b4044c) |
 | Lane utilization | at least 56% | 63.61% of the core less its macros | own check on lane-signoff-2's layout (0b4044c) |
 | Channels between lanes | at most 10 um | 9.72 um | top-tree-3 floorplan (1a04a7c) |
 | Outline aspect | about 1.4:1 | 1.50:1 (309.096 x 206.280 um) | top-tree-3 floorplan (1a04a7c) |
-| SLVT share of cells | at most 28% | lane 16.07%; top 3.4% at global route | own check on lane-signoff-2's layout (0b4044c); top-grt-5 |
+| SLVT share of cells | at most 28% | lane 16.07%; top 3.4% at global route | own check on lane-signoff-2's layout (0b4044c); top-grt-6 (4babc69) |
 | Clock insertion | at most 595 ps at SS and FF | lane alone 240.8 ps mean at SS; flat 534.3 ps at SS by estimate | lane-signoff-2; top-tree-3 (estimate) |
 | Flat skew | at most 100 ps | 79.9 ps at SS, 62.9 ps at FF by estimate | top-tree-3 (estimate) |
 | Spread of the four taps | at most 15 ps | 1.8 ps at SS, 1.5 ps at FF by estimate | top-tree-3 (estimate) |
