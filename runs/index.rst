@@ -33,6 +33,8 @@ top-route-1        4b0c6e7   mkv_top   route      n/a        n/a          n/a   
 top-route-2        eb8e3f8*  mkv_top   route      n/a        n/a          n/a        0         n/a    n/a             n/a
 top-grt-6          4babc69   mkv_top   grt        -129.8     -482.3       -40.0      0         n/a    9,342           64.5%
 top-route-3        4babc69   mkv_top   route      -118.5     -7,240.0     -31.2      0         0      n/a             n/a
+top-signoff-1      4babc69   mkv_top   sign-off   -123.5     -1,129       -3.0       0         14     9,392           see rec.
+top-flat-1         4babc69   flat      own checks -18.9      -49.0        -62.0      n/a       n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -60,4 +62,6 @@ Records
 * ``top-route-2.rst``: the route's markers after its second pass, and the banks' pins off their M4 tracks
 * ``top-grt-6.rst``: the global route with the banks' pins on their M4 tracks
 * ``top-route-3.rst``: the top's first detailed route without markers
+* ``top-signoff-1.rst``: the top's first full sign-off run, and its own checks
+* ``top-flat-1.rst``: the first flat timing and flat clock-tree figures of the top with its lanes
 * ``lane-signoff-2.rst``: the lane's sign-off run after the routed ECO's delay cells
