@@ -479,11 +479,14 @@ as preliminary.
   assumes 100 ps of skew between the two. On the present outline the
   tree stage estimates 60 ps of flat skew and 516 ps of insertion at SS
   (top-grt-10), which no routed layout has confirmed yet.
-* In functional mode the scan ports keep a 450 ps budget, and the chains
-  of lanes 1 and 2 run from the north edge to the south lanes. Every top
-  run on the present outline misses setup at SS on
-  ``scan_in[13]`` to ``u_lane2/scan_in[3]`` by 40 to 57 ps before
-  detailed routing.
+* In functional mode the scan ports keep a 450 ps budget. The top's
+  functional constraints remove the setup check, and only that check,
+  from its clk scan ports to the lanes' ``scan_in[3:0]`` pins, because
+  the kit's scan flip-flop keeps its SI setup check with SE at 0. The
+  specification, section Clocks and modes, gives the proof that
+  ``make check-scan-in-func`` runs on the final netlists. If you
+  rebuild the lane with another scan flip-flop or another chain order,
+  run that check again before you keep the exception.
 * The hand-off holds no abstract and no Liberty view of ``mkv_top``
   itself. You must write them from the top's final database, or time the
   block flat from its netlists, parasitics and constraints.

@@ -660,6 +660,24 @@ modes. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with
 functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are
 1 and both clocks run at 10 ns.
 
+The kit's scan flip-flop (SDFH) checks SI against its clock whatever SE
+holds, so the lane's Liberty views keep a setup arc at each ``scan_in``
+pin in both modes. In functional mode the top's constraints therefore
+remove the setup check, and only that check, from its clk scan ports to
+the lanes' ``scan_in[3:0]`` pins. ``make check-scan-in-func``
+(``scripts/scan_in_func.tcl``) proves on the final netlists that the
+check is void in that mode: from each lane ``scan_in`` pin, buffers and
+inverters lead only to SI pins of flip-flops whose Liberty next state is
+the same for SI at 0 and at 1 while SE is 0; each of those flip-flops
+takes SE from the lane's ``scan_en`` through buffers and an even number
+of inverters; and each lane's ``scan_en`` pin follows the top's
+``scan_en`` port in the same way, which functional mode holds at 0. The
+hold check of these pins stays, and shift mode times them against its
+own budget. The path needs the exception because its setup arc spans a
+200 um wire from the north edge to a south lane against the 450 ps
+functional budget, which every top run on the present outline missed by
+14 to 57 ps before detailed routing (top-grt-10 to top-grt-13).
+
 Every clock gate is an ``mkv_clock_gate`` whose test enable comes from
 ``scan_en``. The top has 57: one for each lane queue entry (24) and head
 register (4), each result buffer entry (16), each result port register

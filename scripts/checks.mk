@@ -22,10 +22,11 @@ OR_CHECK := $(OPENROAD) -no_init -no_splash -exit
 STA_CHECK := $(STA) -no_init -no_splash -exit -threads 4
 
 OWN_CHECKS := check-fourstate check-slvt-share check-hold-buffers check-utilization check-channels \
-  check-clock-tree check-flat-timing check-scan-shift check-ir-budget check-lane-master check-order-path
+  check-clock-tree check-flat-timing check-scan-shift check-ir-budget check-lane-master check-order-path \
+  check-scan-in-func
 
 .PHONY: own-checks own-checks-negative $(OWN_CHECKS) check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative
-.PHONY: check-order-path-negative
+.PHONY: check-order-path-negative check-scan-in-func-negative
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -100,6 +101,9 @@ check-lane-master:
 check-order-path:
 	LANE_LAYOUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/order_path $(OR_CHECK) scripts/order_path.tcl
 
+check-scan-in-func:
+	CHECK_DB=$(LANE_FINAL) CHECK_TOP_DB=$(TOP_FINAL) $(OR_CHECK) scripts/scan_in_func.tcl
+
 # Run a check on a bad input, and fail unless it reports a miss there
 # Exit code 1 is a miss. Code 2, a check that could not run, does not count, because it says nothing of the limit.
 # Arguments: name, command
@@ -137,7 +141,7 @@ NEGATIVE_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py mkv_lane --netlist $(CASES
   --chains $(CASES_OUT)/scan_chains_unstitched.txt --out $(CASES_OUT)/scan_shift_unstitched --flow-home $(FLOW_HOME)
 
 own-checks-negative: lane-place top-place check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative \
-  check-order-path-negative
+  check-order-path-negative check-scan-in-func-negative
 	@mkdir -p $(CASES_OUT)
 	$(PYTHON) tests/cases/fourstate_no_reset.py --files $(RTL_FILE_LIST) --out $(CASES_OUT)/fourstate_no_reset
 	$(call expect_miss,fourstate,$(PYTHON) scripts/fourstate.py --files $(CASES_OUT)/fourstate_no_reset/files.txt --out $(CASES_OUT)/fourstate)
@@ -192,3 +196,9 @@ check-flat-parasitics-negative:
 # The ordering check's path with a two-cycle exception on its capture registers
 check-order-path-negative: lane-final
 	$(call expect_miss,order_path,LANE_LAYOUT=$(LANE_OUT) CHECK_SDC=tests/cases/order_path_two_cycles.sdc REPORT_DIR=$(CASES_OUT)/order_path $(OR_CHECK) scripts/order_path.tcl)
+
+# The scan-input proof on a lane whose scan_in[0] also feeds a logic gate
+check-scan-in-func-negative: lane-final top-final
+	@mkdir -p $(CASES_OUT)
+	CASE_SOURCE=$(LANE_FINAL) CASE_DB=$(CASES_OUT)/scan_in_logic.odb $(OR_CHECK) tests/cases/scan_in_logic.tcl
+	$(call expect_miss,scan_in_func,CHECK_DB=$(CASES_OUT)/scan_in_logic.odb CHECK_TOP_DB=$(TOP_FINAL) $(OR_CHECK) scripts/scan_in_func.tcl)

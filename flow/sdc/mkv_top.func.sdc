@@ -72,6 +72,15 @@ set_input_delay {*}$clk_reference -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_reference -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$clk_reference -min 0 $clk_scan_outputs
 
+# The lanes' scan inputs on clk carry no setup check in this mode
+# The kit's scan flip-flop checks SI against its clock whatever SE holds, so the lane's views keep a setup arc at
+# each scan_in pin in every mode. With scan_en at 0 a value at a lane's scan_in pin reaches only SI pins of
+# flip-flops whose next state then ignores SI, and each lane's scan_en pin follows the top's scan_en port, held at 0
+# above: scripts/scan_in_func.tcl proves both on the final netlists (make check-scan-in-func). Their hold check
+# stays, and the shift mode times the same pins against its own budget.
+set lane_scan_pins [get_pins [concat {*}[lmap lane {0 1 2 3} {lmap chain {0 1 2 3} {string cat u_lane$lane/scan_in\[$chain\]}}]]]
+set_false_path -setup -from $clk_scan_inputs -to $lane_scan_pins
+
 # Ports on ring_clk, the ring and one scan chain in each lane and in the top
 set ring_reference [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in ring_shift ring_update scan_in[4] scan_in[9] scan_in[14] scan_in[19] scan_in[30]}]
