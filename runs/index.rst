@@ -56,6 +56,7 @@ top-grt-13         6759987*  mkv_top   grt        -24.7      -322.6       -0.3  
 lane-signoff-6     08acbc1   mkv_lane  sign-off   +0.7       0            +7.5       0         0      4,176           62.5%
 lane-route-9       116360d   mkv_lane  GDS        +0.7       0            +8.0       0         0      4,175           62.5%
 lane-signoff-7     f5aad78   mkv_lane  sign-off   +0.7       0            +7.6       0         0      4,175           62.5%
+top-grt-14         528ef20*  mkv_top   grt        -82.7      -3,679.1     n/a        0         n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -97,4 +98,5 @@ Records
 * ``top-route-4.rst``: the top on the taller lane with a good tree, stopped in detailed route after the repair's buffers on the request pins were legalized 145 um away
 * ``top-grt-12.rst``: the port nets kept out of the repair, and the paths into lane 1 and bank 0 behind the south-west bank
 * ``top-grt-13.rst``: a second setup repair after the global-route stage's legalization, from -131.7 to -24.7 ps
-* ``lane-signoff-5.rst`` also records lane-signoff-6 and -7, the lane's SIGNOFF PASS at commits 08acbc1 and f5aad78 with the lock compared, and lane-route-9
+* ``lane-signoff-5.rst`` also records lane-signoff-6 and -7, the lane's SIGNOFF PASS at commits 08acbc1 and f5aad78 with the lock compared, and lane-route-9 with its own checks
+* ``top-grt-14.rst``: the first layer adjustments back, with no overflow in GRT's final table

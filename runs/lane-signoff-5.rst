@@ -91,5 +91,18 @@ Static drop, VDD            0.53%            0.53%
 Power                       43.838 mW        43.838 mW
 ==========================  ===============  ===============
 
-``runs/signoff.csv`` now holds lane-signoff-7's figures. The own checks
-of lane-signoff-5's layout have not been repeated on lane-route-9.
+``runs/signoff.csv`` now holds lane-signoff-7's figures. The lane's own
+checks, run one at a time on lane-route-9 at commit bbb6278, all pass:
+
+=========================  ==============  ==============
+Check                      lane-route-9    Limit
+=========================  ==============  ==============
+Utilization                62.44%          at least 56%
+SLVT cells                 15.22%          at most 28%
+Hold buffer area           1.68%           under 10%
+Scan shift                 5 chains        every chain
+=========================  ==============  ==============
+
+The shift simulation compared 1,319 or 1,320 bits on each of the four clk
+chains (1,309 or 1,310 flops) and 2,582 bits on the ring_clk chain (47
+flops), with no wrong or unknown bit.
