@@ -85,6 +85,12 @@ check-scan-shift:
 	done; \
 	test $$failed -eq 0
 
+# Draw the static IR drop of the top from its sign-off folder
+IR_PICTURE ?= runs/mkv_top-ir.png
+.PHONY: ir-picture
+ir-picture:
+	$(PYTHON) scripts/ir_picture.py --report-dir $(SIGNOFF_REPORTS)/mkv_top --out $(IR_PICTURE)
+
 check-ir-budget:
 	$(PYTHON) scripts/ir_budget.py --lane-report $(SIGNOFF_REPORTS)/mkv_lane/report.json --top-report $(SIGNOFF_REPORTS)/mkv_top/report.json \
 	  --lane-db $(LANE_FINAL) --top-db $(TOP_FINAL)
@@ -168,6 +174,7 @@ own-checks-negative: lane-place top-place check-ir-budget-negative check-lane-ma
 IR_CASES := tests/cases/ir_budget
 
 check-ir-budget-negative:
+	$(call expect_cannot_run,ir_picture,$(PYTHON) scripts/ir_picture.py --report-dir tests/cases/ir_picture_bad --out $(CASES_OUT)/ir_picture_bad.png)
 	$(call expect_miss,ir_budget,$(PYTHON) scripts/ir_budget.py --lane-report $(IR_CASES)/lane.json --top-report $(IR_CASES)/top_over.json)
 	@echo "own-checks-negative: control, the IR budget within the sum must pass"
 	$(PYTHON) scripts/ir_budget.py --lane-report $(IR_CASES)/lane.json --top-report $(IR_CASES)/top_within.json
