@@ -127,12 +127,8 @@ set hold_margin 10
 # its tracks: with 0.15 on M3 and M5 and none on M7, the first routing iteration overflowed by 174 tracks in place
 # of 835 (top-grt-4). With the wire limit off, the first route of top-grt-8 left 27 gcells of the column one track
 # over, 19 of them north-south, and 5 points less on M2 to M5 left 20 (top-grt-9), round the clock gates at the
-# centre and along the trunk. Those counts came from GRT's 2D stage, whose layer assignment then ended with no
-# overflow. With the first settings back (0.25 and 0.15), the route of top-grt-14 ended with no overflow on any layer
-# after 19 extra iterations, for 4% more wire, while on the lower settings detailed routing began with 73,881
-# markers and kept about twice top-route-3's count at each of its first four passes (top-route-4). The first
-# settings keep a quarter of M2 and M4 and 15% of M3 and M5 for the detailed router.
-set layer_adjustment {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.05 M7 0.0}
+# centre and along the trunk.
+set layer_adjustment {M2 0.15 M3 0.05 M4 0.15 M5 0.05 M6 0.05 M7 0.0}
 # Each flavour needs its own fill, since the placer keeps a flavour's cells apart from the others.
 set fill_cells {}
 foreach vt $vt_list {
