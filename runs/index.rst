@@ -57,6 +57,8 @@ lane-signoff-6     08acbc1   mkv_lane  sign-off   +0.7       0            +7.5  
 lane-route-9       116360d   mkv_lane  GDS        +0.7       0            +8.0       0         0      4,175           62.5%
 lane-signoff-7     f5aad78   mkv_lane  sign-off   +0.7       0            +7.6       0         0      4,175           62.5%
 top-grt-14         528ef20*  mkv_top   grt        -82.7      -3,679.1     n/a        0         n/a    n/a             n/a
+top-grt-15         bbb6278   mkv_top   grt        -1.2       -3.2         -13.1      0         n/a    9,432           64.7%
+top-grt-16         1859be4   mkv_top   grt        -147.1     -3,857.5     -50.3      0         n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -100,3 +102,4 @@ Records
 * ``top-grt-13.rst``: a second setup repair after the global-route stage's legalization, from -131.7 to -24.7 ps
 * ``lane-signoff-5.rst`` also records lane-signoff-6 and -7, the lane's SIGNOFF PASS at commits 08acbc1 and f5aad78 with the lock compared, and lane-route-9 with its own checks
 * ``top-grt-14.rst``: the first layer adjustments back, with no overflow in GRT's final table
+* ``top-grt-15.rst``: the functional scan exception, and the two layer settings side by side (top-grt-15 and -16)

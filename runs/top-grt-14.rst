@@ -29,5 +29,6 @@ SS setup, first route  -94.2 ps        -82.7 ps
 
 The probe read lane-route-9's views while its clock stage had been built
 on lane-route-8's, so its hold figures (-24.8 ps at FF) do not compare.
-Commit 1859be4 takes the first settings back. No repair, detailed route
+Commit 1859be4 took the first settings back, and commit 54a3705 undid it
+after top-grt-16 (see top-grt-15). No repair, detailed route
 or sign-off ran on this probe.
