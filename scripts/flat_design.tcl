@@ -127,6 +127,15 @@ proc read_flat_design {corner mode} {
   puts "$::check_name: reading $sdc"
   source $sdc
 
+  # Carry the lanes' scan-input exception into the flat netlist
+  # The top's functional constraints end it at the lanes' scan_in pins, which are endpoints only in the lane's view.
+  # Flat, the same paths run on through those pins to the flip-flops' SI pins, so they are excepted through them.
+  # The proof is make check-scan-in-func.
+  if {[info exists clk_scan_inputs] && [info exists lane_scan_pins]} {
+    set_false_path -setup -from $clk_scan_inputs -through $lane_scan_pins
+    puts "$::check_name: setup excepted from the clk scan ports through [llength $lane_scan_pins] lane scan_in pins"
+  }
+
   # The top's constraints derate only its own SRAMs. The lanes' SRAM views are typical only too, so they get the
   # lane constraints' doubled derate here.
   set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
