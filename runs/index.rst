@@ -59,6 +59,7 @@ lane-signoff-7     f5aad78   mkv_lane  sign-off   +0.7       0            +7.6  
 top-grt-14         528ef20*  mkv_top   grt        -82.7      -3,679.1     n/a        0         n/a    n/a             n/a
 top-grt-15         bbb6278   mkv_top   grt        -1.2       -3.2         -13.1      0         n/a    9,432           64.7%
 top-grt-16         1859be4   mkv_top   grt        -147.1     -3,857.5     -50.3      0         n/a    n/a             n/a
+top-route-5        bbb6278   mkv_top   route      see rec.   see rec.     see rec.   0         6,300  9,432           64.7%
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -103,3 +104,4 @@ Records
 * ``lane-signoff-5.rst`` also records lane-signoff-6 and -7, the lane's SIGNOFF PASS at commits 08acbc1 and f5aad78 with the lock compared, and lane-route-9 with its own checks
 * ``top-grt-14.rst``: the first layer adjustments back, with no overflow in GRT's final table
 * ``top-grt-15.rst``: the functional scan exception, and the two layer settings side by side (top-grt-15 and -16)
+* ``top-route-5.rst``: the top's detailed route on the present outline, stalled at 6,300 markers in the column's logic strip
