@@ -17,12 +17,15 @@ Pass    top-route-3   top-route-4   top-route-5
 6                                   8,534
 7                                   7,131
 8                                   6,300
+9                                   5,330
+10                                  3,806
+11                                  2,774
 ======  ============  ============  ============
 
-Passes 0 to 5 took 17 to 21 minutes each and later ones 12 to 17 minutes,
-while the markers fell by 12 to 17% a pass from pass 5 on. At that rate
-the route would not end clean within its 24 passes, so no routed database
-of the present outline exists yet.
+Passes 0 to 5 took 17 to 21 minutes each and later ones 12 to 17 minutes.
+The markers fell by 12 to 17% a pass from pass 5 to pass 9, then by 28%
+a pass. The stage was still running when this record was written, so no
+routed database of the present outline exists yet.
 
 Of pass 7's 7,131 markers, 3,098 were end-of-line keep-outs, 2,081 shorts
 and 657 spacing, on M3 (2,375), M2 (2,197) and M4 (1,278), nearly all in

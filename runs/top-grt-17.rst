@@ -1,0 +1,48 @@
+Top with a wider column, to global route
+========================================
+
+top-route-5 stalled in the column's logic strip, where cells fill 80 to
+97% of most 10 um squares. This trial ran commit e2287f4 with one change
+in the working tree: the floorplan sizes the column for 56.7% of its free
+area in place of 61%, which widens it by 4.752 um to the aspect check's
+limit. From its floorplan log::
+
+  Top outline 305.208 x 210.600 um (1.45:1, plan 285 x 205), column 121.608 um, channels 9.72 um, middle band 42.6 um, cells at 56.6% of the free area
+
+The die grows from 63,276 to 64,277 um2, inside the 68,000 um2 goal, and
+the bump feed points stay the same 100 and 95.
+
+====================================  ============  ============
+Figure                                top-grt-15    top-grt-17
+====================================  ============  ============
+Column                                116.856 um    121.608 um
+Placement, SS setup                   +25.2 ps      +6.9 ps
+Flat skew at SS / FF, tree estimate   66.0 / 48.7   61.2 / 47.0 ps
+Insertion at SS, tree estimate        542.1 ps      516.0 ps
+Extra GRT iterations                  14            12
+GRT 2D gcells over                    10            4
+First route, SS setup                 -87.7 ps      -60.2 ps
+First route, FF hold                  -10.8 ps      -10.6 ps
+After legalization, SS setup          -193.4 ps     -245.6 ps
+After the second repair, SS setup     -1.2 ps       -122.4 ps
+After the second repair, FF hold      -13.1 ps      -7.0 ps
+Top cells over the free core          64.73%        60.28%
+====================================  ============  ============
+
+Every endpoint but two meets setup at SS after the stage. The worst is
+one update input::
+
+  Startpoint: upd_data[21] (input port clocked by clk)
+    59.5  478.6  354.6 1322.0 ^ upd_data[21] (in)
+          809.1    0.0 1322.0 ^ input547/A (BUFx12f_ASAP7_75t_SL)
+                     -122.4   slack (VIOLATED)
+
+Its port buffer was placed at (129.2, 15.7) um, at the far end of a port
+net that the repair leaves alone, so the pin drives 59.5 fF with an
+809 ps slew. In both builds most update port buffers stand 35 to 50 um
+from their pins on the south edge. The second is ``scan_out[7]`` at
+-5.6 ps. Placing each update port buffer at its pin is the next change;
+it was not made in this session.
+
+The route stage started on this database at 18:46, beside top-route-5.
+Neither had ended when this record was written.

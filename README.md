@@ -28,9 +28,12 @@ short of setup at SS on four result port registers and 13.1 ps short of
 hold at FF on two endpoints, with no overflow. Since that commit the
 functional constraints remove the setup check at the lanes' clk scan
 inputs, which `make check-scan-in-func` proves void with scan_en at 0.
-Its detailed route (top-route-5) stood at 6,300 markers after nine
-passes, falling too slowly to end within its 24, because the column's
-logic strip holds 80 to 97% of cells in most 10 um squares. The top's
+Its detailed route (top-route-5) stood at 2,774 markers after twelve
+passes of about a quarter of an hour, nearly all in the column's logic
+strip, which holds 80 to 97% of cells in most 10 um squares. A trial with
+the column widened to the aspect limit (top-grt-17) routes globally with
+less congestion, but one update port buffer placed 40 um from its pin
+leaves -122.4 ps at SS. The top's
 grid was rebuilt for its IR drop,
 which an estimate on the placed top puts at 1.18% and 1.34% (top-ir-1).
 Flat timing of top-signoff-1's layouts misses setup by 281.5 ps at SS and
