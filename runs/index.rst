@@ -106,4 +106,4 @@ Records
 * ``top-grt-14.rst``: the first layer adjustments back, with no overflow in GRT's final table
 * ``top-grt-15.rst``: the functional scan exception, and the two layer settings side by side (top-grt-15 and -16)
 * ``top-route-5.rst``: the top's detailed route on the present outline, stalled at 6,300 markers in the column's logic strip
-* ``top-grt-17.rst``: the column widened to the aspect limit, and an update port buffer placed 40 um from its pin
+* ``top-grt-17.rst``: the column widened to the aspect limit, and an update pin under a bank whose port buffer stands 37 um away

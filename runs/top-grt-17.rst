@@ -37,12 +37,15 @@ one update input::
           809.1    0.0 1322.0 ^ input547/A (BUFx12f_ASAP7_75t_SL)
                      -122.4   slack (VIOLATED)
 
-Its port buffer was placed at (129.2, 15.7) um, at the far end of a port
-net that the repair leaves alone, so the pin drives 59.5 fF with an
-809 ps slew. In both builds most update port buffers stand 35 to 50 um
-from their pins on the south edge. The second is ``scan_out[7]`` at
--5.6 ps. Placing each update port buffer at its pin is the next change;
-it was not made in this session.
+The pin lies at x = 108.2 um on the south edge, under the south-west
+bank, so its port buffer was placed at (129.2, 15.7) um, the nearest rows
+in the logic strip, 36.7 um away along a port net that the repair leaves
+alone. The pin drives 59.5 fF with an 809 ps slew. In both builds most
+update port buffers stand 35 to 50 um from their pins, since the update
+pins spread over the column's whole south edge, banks included. The
+second miss is ``scan_out[7]`` at -5.6 ps. Keeping the update pins, or
+their buffers, within reach of free rows is the next change. It was not
+made in this session.
 
 The route stage started on this database at 18:46, beside top-route-5.
 Neither had ended when this record was written.

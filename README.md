@@ -32,8 +32,8 @@ Its detailed route (top-route-5) stood at 2,774 markers after twelve
 passes of about a quarter of an hour, nearly all in the column's logic
 strip, which holds 80 to 97% of cells in most 10 um squares. A trial with
 the column widened to the aspect limit (top-grt-17) routes globally with
-less congestion, but one update port buffer placed 40 um from its pin
-leaves -122.4 ps at SS. The top's
+less congestion, but one update pin under a bank, whose port buffer
+stands 37 um away, leaves -122.4 ps at SS. The top's
 grid was rebuilt for its IR drop,
 which an estimate on the placed top puts at 1.18% and 1.34% (top-ir-1).
 Flat timing of top-signoff-1's layouts misses setup by 281.5 ps at SS and
