@@ -43,7 +43,9 @@ in the logic strip, 36.7 um away along a port net that the repair leaves
 alone. The pin drives 59.5 fF with an 809 ps slew. In both builds most
 update port buffers stand 35 to 50 um from their pins, since the update
 pins spread over the column's whole south edge, banks included. The
-second miss is ``scan_out[7]`` at -5.6 ps. Keeping the update pins, or
+second miss is ``scan_out[7]`` at -5.6 ps. Of the 269 pins on the
+south edge, 156 lie under the two south banks (x 93.8 to 127.0 um and
+178.1 to 211.4 um), whose rows start only beyond their halos. Keeping the update pins, or
 their buffers, within reach of free rows is the next change. It was not
 made in this session.
 
