@@ -49,5 +49,17 @@ south edge, 156 lie under the two south banks (x 93.8 to 127.0 um and
 their buffers, within reach of free rows is the next change. It was not
 made in this session.
 
-The route stage started on this database at 18:46, beside top-route-5.
-Neither had ended when this record was written.
+The route stage started on this database at 18:46, beside top-route-5,
+and its first passes left about 40% fewer markers than top-route-5's on
+the narrower column:
+
+======  ============  ===================
+Pass    top-route-5   top-grt-17's route
+======  ============  ===================
+0       78,501        59,635
+1       39,135        23,494
+2       37,853        22,361
+======  ============  ===================
+
+top-route-5 stood at 2,523 markers after pass 12. Neither route had ended
+when this record was written.

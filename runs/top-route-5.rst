@@ -20,6 +20,7 @@ Pass    top-route-3   top-route-4   top-route-5
 9                                   5,330
 10                                  3,806
 11                                  2,774
+12                                  2,523
 ======  ============  ============  ============
 
 Passes 0 to 5 took 17 to 21 minutes each and later ones 12 to 17 minutes.
