@@ -840,8 +840,15 @@ and the banks and the top's logic in a central column. Requests enter on
 the west edge and results leave on the east. These are the figures of the
 first outline. The floorplan steps size the lane from its measured cell
 area at 56% utilization and widen the column until the top's cells fill
-at most 60% of its free area (the column less the banks, with the
-channels), so the final outline follows the synthesized netlists.
+at most 56.7% of its free area (the column less the banks, with the
+channels), so the final outline follows the synthesized netlists. At
+56.7% the outline stands at the aspect check's upper limit of 1.45:1.
+At 61% the top's cells filled 80 to 97% of most 10 um squares of the
+logic strip after the clock tree and repairs, and the detailed route
+still had 2,523 markers there after 13 passes (top-route-5). The column
+4.752 um wider had 4 gcells over capacity in global routing's first
+pass in place of 10, and its detailed route left about 40% fewer markers in
+each of its first three passes (top-grt-17).
 
 ============================  ======================================================
 Region                        Place

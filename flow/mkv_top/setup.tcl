@@ -35,7 +35,7 @@ set lane_channel 10.0
 set logic_strip 25.0
 set lane_gap 2.0
 set core_margin 0.54
-set top_utilization 0.61
+set top_utilization 0.567
 set macro_halo 2.0
 set min_row_width 14.0
 set tap_distance 25
