@@ -140,16 +140,28 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Place the ports
 # Requests enter on the west edge and results leave on the east edge, over the lanes on M6. Updates, the clock and
-# the reset use the south edge of the column, the ring and scan its north edge, all on M7.
+# the reset use the south edge of the logic strip, the ring and scan its north edge, all on M7.
 # Request and result pins stand about port_track_step M6 tracks apart, centred on the middle band. Spread over the
 # whole edge, eight tracks apart, a third of them crossed a bank on M6, the only east-west layer over a bank,
 # beside the lane pins that face it, and global routing overflowed there (top-grt-1). Packed into the band, about
 # two tracks apart, they overflowed the gcells at the die's edge (top-grt-2).
 # The M6 and M7 straps of the power grid run to the die's edge, so pins take only the tracks that keep a free
 # track between them and a strap: before this, a quarter of the M6 pins, and the clock pin, lay on a strap.
-set column_low [expr {$lane_width + $lane_gap}]
-set column_high [expr {$die_width - $lane_width - $lane_gap}]
+# The south and north pins keep to the logic strip between the banks, where each port buffer can stand beside its
+# pin. Spread over the whole column, 156 of the 269 south pins lay under a bank, up to 37 um from the nearest row,
+# and one update input drove 59.5 fF of wire over the bank at an 809 ps slew (top-grt-17).
+set strip_low 0.0
+set strip_high $die_width
+foreach inst $banks {
+  set box [$inst getBBox]
+  if {[$box xMax] / double($dbu) < $die_width / 2} {
+    set strip_low [expr {max($strip_low, [$box xMax] / double($dbu))}]
+  } else {
+    set strip_high [expr {min($strip_high, [$box xMin] / double($dbu))}]
+  }
+}
 set middle [expr {$die_width / 2}]
+puts [format "Logic strip from %.3f to %.3f um" $strip_low $strip_high]
 
 # Tell whether a track at this coordinate across a layer's straps comes within a free track of one of them
 # The straps are those that the power grid draws (flow/mkv_top/pdn.tcl): pairs from the core's lower edge at a
@@ -221,8 +233,8 @@ spread_free_pins $result_pins east $result_layer {*}[port_span east $result_pins
 set update_pins [ports_in_order {upd_valid upd_ready upd_done upd_index* upd_data*}]
 set half [expr {[llength $update_pins] / 2}]
 # The clock and reset take the free tracks nearest the south midpoint, below the H-tree's root buffer
-spread_free_pins [lrange $update_pins 0 [expr {$half - 1}]] south $update_layer $column_low [expr {$middle - 2.0}] $pin_depth
+spread_free_pins [lrange $update_pins 0 [expr {$half - 1}]] south $update_layer $strip_low [expr {$middle - 2.0}] $pin_depth
 spread_free_pins [list clk rst_n] south $clock_layer [expr {$middle - 1.5}] [expr {$middle + 1.5}] $pin_depth
-spread_free_pins [lrange $update_pins $half end] south $update_layer [expr {$middle + 2.0}] $column_high $pin_depth
+spread_free_pins [lrange $update_pins $half end] south $update_layer [expr {$middle + 2.0}] $strip_high $pin_depth
 spread_free_pins [ports_in_order {ring_clk ring_rst_n ring_in ring_shift ring_update ring_out scan_en test_mode scan_in* scan_out*}] \
-  north $ring_layer $column_low $column_high $pin_depth
+  north $ring_layer $strip_low $strip_high $pin_depth
