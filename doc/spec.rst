@@ -973,16 +973,23 @@ Edge               Layer   Length (um)   Pitch   Tracks    Pins      Used
 lane east          M4      97            48 nm   2,020     695       69%
 top west           M6      195           64 nm   3,046     388       25%
 top east           M6      195           64 nm   3,046     388       25%
-column south       M7      95            64 nm   1,484     271       37%
-column north       M7      95            64 nm   1,484     66        9%
+strip south        M7      51.1          64 nm   798       271       68%
+strip north        M7      51.1          64 nm   798       70        18%
 =================  ======  ============  ======  ========  ========  ======
 
 "Used" counts two tracks for each pin. The lane's 695 pins are 194 for
 requests, 194 for results, 16 for refill requests, 272 for fills, 4 for the
 ring, 12 for scan, 2 resets and ``ring_clk``. Its ``clk`` pin is on M5. The
 west and east edges leave out the 10 um channel, where the H-tree bar runs
-on M6. The south edge holds the 269 update pins, ``clk`` at the midpoint
-and ``rst_n``. The north edge holds the 6 ring pins and the 60 scan pins.
+on M6. The south and north pins keep to the logic strip between the
+banks (x 127.0 to 178.1 um on the 1.45:1 outline), so that each port
+buffer stands beside its pin. Spread over the whole column, 156 of the
+south pins lay under a bank, and one update input drove 59.5 fF of wire
+over the bank at an 809 ps slew (top-grt-17). The south edge holds the
+269 update pins, ``clk`` at the midpoint and ``rst_n``. The north edge
+holds the 6 ring pins, ``scan_en``, ``test_mode`` and the 62 scan pins
+of 31 chains. The pins leave out every track within a free track of an
+M7 strap, which leaves 669 of the strip's 798 tracks.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
