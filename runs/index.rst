@@ -61,6 +61,7 @@ top-grt-15         bbb6278   mkv_top   grt        -1.2       -3.2         -13.1 
 top-grt-16         1859be4   mkv_top   grt        -147.1     -3,857.5     -50.3      0         n/a    n/a             n/a
 top-route-5        bbb6278   mkv_top   route      see rec.   see rec.     see rec.   0         6,300  9,432           64.7%
 top-grt-17         e2287f4*  mkv_top   grt        -122.4     -127.9       -7.0       0         n/a    9,379           60.3%
+top-grt-18         647a788   mkv_top   grt        +0.1       0            +0.5       0         n/a    9,365           60.2%
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -107,3 +108,4 @@ Records
 * ``top-grt-15.rst``: the functional scan exception, and the two layer settings side by side (top-grt-15 and -16)
 * ``top-route-5.rst``: the top's detailed route on the present outline, stalled at 6,300 markers in the column's logic strip
 * ``top-grt-17.rst``: the column widened to the aspect limit, and an update pin under a bank whose port buffer stands 37 um away
+* ``top-grt-18.rst``: the south and north pins kept to the logic strip; the global-route stage meets setup and hold at SS and FF
