@@ -26,6 +26,9 @@ set summary [open $out/reports/route_summary.txt w]
 puts $summary [format "%-24s %s" router_violations $violations]
 close $summary
 write_stage 5_2_route.odb
-if {$violations && $::env(FLOW_STRICT)} {
-  error "$violations routing violations, listed in $out/reports/route_drc.rpt"
+# Markers left after the last pass go to the ECO stage, which routes their nets again and fails if any marker
+# remains. The top's route of top-grt-17 stood at 30 markers around the H-tree's centre from its 16th to its 18th
+# pass, where the run was stopped (top-route-6).
+if {$violations} {
+  puts "Detailed routing left $violations violations for the ECO stage, listed in $out/reports/route_drc.rpt"
 }
