@@ -16,7 +16,10 @@ foreach cell $macro_cells {
 
 # Floorplan
 set core_utilization 0.56
-set plan_size {92.0 103.0}
+# A lane taller and narrower than the first plan, at the same area, leaves the top a wider and taller column
+# inside its die goal at about 1.4:1. At 91.8 x 100.4 um the top's cells filled 70 to 79% of most 10 um squares
+# of the column at placement, and its detailed route had not converged after 18 passes (top-route-6).
+set plan_size {88.0 106.0}
 set core_margin 0.54
 set macro_halo 2.0
 set min_row_width 14.0

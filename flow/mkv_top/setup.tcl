@@ -35,7 +35,8 @@ set lane_channel 10.0
 set logic_strip 25.0
 set lane_gap 2.0
 set core_margin 0.54
-set top_utilization 0.567
+# The column is as wide as the die goal allows with the lanes of 88.3 x 104.8 um.
+set top_utilization 0.454
 set macro_halo 2.0
 set min_row_width 14.0
 set tap_distance 25
