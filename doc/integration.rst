@@ -1,11 +1,11 @@
 Integration notes for the memory key validation block
 =====================================================
 
-You place ``mkv_top`` as one hard macro. Its outline is 300.456 x 210.600
-um (1.43:1) at the floorplan of commit 961448a. The floorplan step sizes
+You place ``mkv_top`` as one hard macro. Its outline is 309.960 x 219.240
+um (1.41:1) at the floorplan of commit e660d41. The floorplan step sizes
 it from the synthesized cell areas, starting from a plan of 285 x 205 um,
 so the stream of the run that you take gives the final figure. Four copies
-of the hardened lane ``mkv_lane`` (91.800 x 100.440 um) sit at the
+of the hardened lane ``mkv_lane`` (88.344 x 104.760 um) sit at the
 corners, and the four context table banks and the top's logic fill a
 central column between them. The top routes signals on M2 to M7, the lanes
 on M2 to M5, and power comes in on M8 and M9. The ports and their

@@ -838,17 +838,15 @@ Floorplan
 The outline is about 285 x 205 um (1.39:1). The lanes sit at the corners
 and the banks and the top's logic in a central column. Requests enter on
 the west edge and results leave on the east. These are the figures of the
-first outline. The floorplan steps size the lane from its measured cell
-area at 56% utilization and widen the column until the top's cells fill
-at most 56.7% of its free area (the column less the banks, with the
-channels), so the final outline follows the synthesized netlists. At
-56.7% the outline stands at the aspect check's upper limit of 1.45:1.
-At 61% the top's cells filled 80 to 97% of most 10 um squares of the
-logic strip after the clock tree and repairs, and the detailed route
-still had 2,523 markers there after 13 passes (top-route-5). The column
-4.752 um wider had 4 gcells over capacity in global routing's first
-pass in place of 10, and its detailed route left about 40% fewer markers in
-each of its first three passes (top-grt-17).
+first outline. The floorplan steps size the lane from its measured cell area at 56%
+utilization and widen the column until the top's cells fill at most
+45.4% of its free area (the column less the banks), so the final outline
+follows the synthesized netlists. The lane is planned taller than it is
+wide (88 x 106 um), so the die is taller, and the column then takes the
+width that the die goal of 68,000 um2 leaves. With the column sized for
+56.7% on lanes of 91.8 x 100.4 um, the top's cells filled 70 to 79% of
+most 10 um squares of the column at placement, and its detailed route
+still had 30 markers after 18 passes of 10 to 30 minutes (top-route-6).
 
 ============================  ======================================================
 Region                        Place
@@ -945,21 +943,23 @@ With lanes planned at 92 x 97 um, the measured cell areas gave lanes of
 requirements' "about 1.4:1". The lane is now planned at 92 x 103 um with
 the same utilization rule, so it comes out taller and narrower at the same
 area, and the column and the channels keep their rules. The own aspect
-check holds the top to 1.35 to 1.45.
+check holds the top to 1.35 to 1.45. The lane's plan then went to 88 x 106
+um, so that the column could widen from 121.6 to 133.3 um and the middle
+band grow from 42.6 to 51.2 um.
 
-=================================  ========================  =========================
-Figure                             Before (top-signoff-1)    Now (lane-signoff-3, top
-                                                             floorplan of 961448a)
-=================================  ========================  =========================
-lane                               95.256 x 98.280 um        91.800 x 100.440 um
-lane die area (goal 10,300 um2)    9,361.8 um2               9,220.4 um2
-lane utilization (at least 56%)    63.61%                    62.60%
-column                             118.584 um                116.856 um
-channels (at most 10 um)           9.72 um                   9.72 um
-top outline                        309.096 x 206.280 um      300.456 x 210.600 um
-aspect                             1.50                      1.43
-top die area (goal 68,000 um2)     63,760 um2                63,276 um2
-=================================  ========================  =========================
+=================================  =====================  =====================  =====================
+Figure                             top-signoff-1          floorplan of 961448a   floorplan of e660d41
+=================================  =====================  =====================  =====================
+lane                               95.256 x 98.280 um     91.800 x 100.440 um    88.344 x 104.760 um
+lane die area (goal 10,300 um2)    9,361.8 um2            9,220.4 um2            9,254.9 um2
+lane cells at the floorplan        n/a                    57.1%                  56.8%
+lane utilization, final (56%)      63.61%                 62.60%                 see the README
+column                             118.584 um             116.856 um             133.272 um
+channels (at most 10 um)           9.72 um                9.72 um                9.72 um
+top outline                        309.096 x 206.280 um   300.456 x 210.600 um   309.960 x 219.240 um
+aspect                             1.50                   1.43                   1.41
+top die area (goal 68,000 um2)     63,760 um2             63,276 um2             67,955.6 um2
+=================================  =====================  =====================  =====================
 
 Pins
 ~~~~
@@ -970,11 +970,11 @@ track and leaves the next one free.
 =================  ======  ============  ======  ========  ========  ======
 Edge               Layer   Length (um)   Pitch   Tracks    Pins      Used
 =================  ======  ============  ======  ========  ========  ======
-lane east          M4      97            48 nm   2,020     695       69%
-top west           M6      195           64 nm   3,046     388       25%
-top east           M6      195           64 nm   3,046     388       25%
-strip south        M7      51.1          64 nm   798       271       68%
-strip north        M7      51.1          64 nm   798       70        18%
+lane east          M4      104.8         48 nm   2,182     695       64%
+top west           M6      209.5         64 nm   3,274     388       24%
+top east           M6      209.5         64 nm   3,274     388       24%
+strip south        M7      62.8          64 nm   980       271       55%
+strip north        M7      62.8          64 nm   980       70        14%
 =================  ======  ============  ======  ========  ========  ======
 
 "Used" counts two tracks for each pin. The lane's 695 pins are 194 for
@@ -982,14 +982,14 @@ requests, 194 for results, 16 for refill requests, 272 for fills, 4 for the
 ring, 12 for scan, 2 resets and ``ring_clk``. Its ``clk`` pin is on M5. The
 west and east edges leave out the 10 um channel, where the H-tree bar runs
 on M6. The south and north pins keep to the logic strip between the
-banks (x 127.0 to 178.1 um on the 1.45:1 outline), so that each port
+banks (x 123.6 to 186.4 um on the 1.41:1 outline), so that each port
 buffer stands beside its pin. Spread over the whole column, 156 of the
 south pins lay under a bank, and one update input drove 59.5 fF of wire
 over the bank at an 809 ps slew (top-grt-17). The south edge holds the
 269 update pins, ``clk`` at the midpoint and ``rst_n``. The north edge
 holds the 6 ring pins, ``scan_en``, ``test_mode`` and the 62 scan pins
 of 31 chains. The pins leave out every track within a free track of an
-M7 strap, which leaves 669 of the strip's 798 tracks.
+M7 strap, which leaves 807 of the strip's 980 tracks on the north edge.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~

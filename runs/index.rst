@@ -62,6 +62,9 @@ top-grt-16         1859be4   mkv_top   grt        -147.1     -3,857.5     -50.3 
 top-route-5        bbb6278   mkv_top   route      see rec.   see rec.     see rec.   0         6,300  9,432           64.7%
 top-grt-17         e2287f4*  mkv_top   grt        -122.4     -127.9       -7.0       0         n/a    9,379           60.3%
 top-grt-18         647a788   mkv_top   grt        +0.1       0            +0.5       0         n/a    9,365           60.2%
+top-route-6        8326049   mkv_top   route      see rec.   see rec.     see rec.   0         30     9,379           60.3%
+top-route-7        647a788   mkv_top   route      see rec.   see rec.     see rec.   0         179    9,365           60.2%
+top-place-3        8a0bebe   mkv_top   placement  +31.0      0            +30.0      n/a       n/a    8,587           55.2%
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -109,3 +112,4 @@ Records
 * ``top-route-5.rst``: the top's detailed route on the present outline, stalled at 6,300 markers in the column's logic strip
 * ``top-grt-17.rst``: the column widened to the aspect limit, and an update pin under a bank whose port buffer stands 37 um away
 * ``top-grt-18.rst``: the south and north pins kept to the logic strip; the global-route stage meets setup and hold at SS and FF
+* ``top-route-6.rst``: two detailed routes on the 1.45:1 outline stopped unfinished (top-route-6 and -7), the column's cell density at placement (top-place-3), and the taller lane with a wider column

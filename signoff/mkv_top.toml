@@ -105,5 +105,5 @@ reason = "status codes stop at 6, so bit 3 of the status field is always 0"
 # The feed points below are written by flow/mkv_top/pdn.tcl (build/mkv_top/power_sources.toml) from the die size,
 # the bump pitch and the M9 straps; copy them here again when any of those changes (make signoff checks it).
 [power]
-sources.VDD = [["M9", 17.040, 20.000], ["M9", 23.040, 20.000], ["M9", 53.040, 20.000], ["M9", 59.040, 20.000], ["M9", 65.040, 20.000], ["M9", 95.040, 20.000], ["M9", 101.040, 20.000], ["M9", 107.040, 20.000], ["M9", 137.040, 20.000], ["M9", 143.040, 20.000], ["M9", 173.040, 20.000], ["M9", 179.040, 20.000], ["M9", 185.040, 20.000], ["M9", 215.040, 20.000], ["M9", 221.040, 20.000], ["M9", 227.040, 20.000], ["M9", 257.040, 20.000], ["M9", 263.040, 20.000], ["M9", 293.040, 20.000], ["M9", 299.040, 20.000], ["M9", 17.040, 60.000], ["M9", 23.040, 60.000], ["M9", 53.040, 60.000], ["M9", 59.040, 60.000], ["M9", 65.040, 60.000], ["M9", 95.040, 60.000], ["M9", 101.040, 60.000], ["M9", 107.040, 60.000], ["M9", 137.040, 60.000], ["M9", 143.040, 60.000], ["M9", 173.040, 60.000], ["M9", 179.040, 60.000], ["M9", 185.040, 60.000], ["M9", 215.040, 60.000], ["M9", 221.040, 60.000], ["M9", 227.040, 60.000], ["M9", 257.040, 60.000], ["M9", 263.040, 60.000], ["M9", 293.040, 60.000], ["M9", 299.040, 60.000], ["M9", 17.040, 100.000], ["M9", 23.040, 100.000], ["M9", 53.040, 100.000], ["M9", 59.040, 100.000], ["M9", 65.040, 100.000], ["M9", 95.040, 100.000], ["M9", 101.040, 100.000], ["M9", 107.040, 100.000], ["M9", 137.040, 100.000], ["M9", 143.040, 100.000], ["M9", 173.040, 100.000], ["M9", 179.040, 100.000], ["M9", 185.040, 100.000], ["M9", 215.040, 100.000], ["M9", 221.040, 100.000], ["M9", 227.040, 100.000], ["M9", 257.040, 100.000], ["M9", 263.040, 100.000], ["M9", 293.040, 100.000], ["M9", 299.040, 100.000], ["M9", 17.040, 140.000], ["M9", 23.040, 140.000], ["M9", 53.040, 140.000], ["M9", 59.040, 140.000], ["M9", 65.040, 140.000], ["M9", 95.040, 140.000], ["M9", 101.040, 140.000], ["M9", 107.040, 140.000], ["M9", 137.040, 140.000], ["M9", 143.040, 140.000], ["M9", 173.040, 140.000], ["M9", 179.040, 140.000], ["M9", 185.040, 140.000], ["M9", 215.040, 140.000], ["M9", 221.040, 140.000], ["M9", 227.040, 140.000], ["M9", 257.040, 140.000], ["M9", 263.040, 140.000], ["M9", 293.040, 140.000], ["M9", 299.040, 140.000], ["M9", 17.040, 180.000], ["M9", 23.040, 180.000], ["M9", 53.040, 180.000], ["M9", 59.040, 180.000], ["M9", 65.040, 180.000], ["M9", 95.040, 180.000], ["M9", 101.040, 180.000], ["M9", 107.040, 180.000], ["M9", 137.040, 180.000], ["M9", 143.040, 180.000], ["M9", 173.040, 180.000], ["M9", 179.040, 180.000], ["M9", 185.040, 180.000], ["M9", 215.040, 180.000], ["M9", 221.040, 180.000], ["M9", 227.040, 180.000], ["M9", 257.040, 180.000], ["M9", 263.040, 180.000], ["M9", 293.040, 180.000], ["M9", 299.040, 180.000]]
+sources.VDD = [["M9", 17.040, 20.000], ["M9", 23.040, 20.000], ["M9", 53.040, 20.000], ["M9", 59.040, 20.000], ["M9", 65.040, 20.000], ["M9", 95.040, 20.000], ["M9", 101.040, 20.000], ["M9", 107.040, 20.000], ["M9", 137.040, 20.000], ["M9", 143.040, 20.000], ["M9", 173.040, 20.000], ["M9", 179.040, 20.000], ["M9", 185.040, 20.000], ["M9", 215.040, 20.000], ["M9", 221.040, 20.000], ["M9", 227.040, 20.000], ["M9", 257.040, 20.000], ["M9", 263.040, 20.000], ["M9", 293.040, 20.000], ["M9", 299.040, 20.000], ["M9", 305.040, 20.000], ["M9", 17.040, 60.000], ["M9", 23.040, 60.000], ["M9", 53.040, 60.000], ["M9", 59.040, 60.000], ["M9", 65.040, 60.000], ["M9", 95.040, 60.000], ["M9", 101.040, 60.000], ["M9", 107.040, 60.000], ["M9", 137.040, 60.000], ["M9", 143.040, 60.000], ["M9", 173.040, 60.000], ["M9", 179.040, 60.000], ["M9", 185.040, 60.000], ["M9", 215.040, 60.000], ["M9", 221.040, 60.000], ["M9", 227.040, 60.000], ["M9", 257.040, 60.000], ["M9", 263.040, 60.000], ["M9", 293.040, 60.000], ["M9", 299.040, 60.000], ["M9", 305.040, 60.000], ["M9", 17.040, 100.000], ["M9", 23.040, 100.000], ["M9", 53.040, 100.000], ["M9", 59.040, 100.000], ["M9", 65.040, 100.000], ["M9", 95.040, 100.000], ["M9", 101.040, 100.000], ["M9", 107.040, 100.000], ["M9", 137.040, 100.000], ["M9", 143.040, 100.000], ["M9", 173.040, 100.000], ["M9", 179.040, 100.000], ["M9", 185.040, 100.000], ["M9", 215.040, 100.000], ["M9", 221.040, 100.000], ["M9", 227.040, 100.000], ["M9", 257.040, 100.000], ["M9", 263.040, 100.000], ["M9", 293.040, 100.000], ["M9", 299.040, 100.000], ["M9", 305.040, 100.000], ["M9", 17.040, 140.000], ["M9", 23.040, 140.000], ["M9", 53.040, 140.000], ["M9", 59.040, 140.000], ["M9", 65.040, 140.000], ["M9", 95.040, 140.000], ["M9", 101.040, 140.000], ["M9", 107.040, 140.000], ["M9", 137.040, 140.000], ["M9", 143.040, 140.000], ["M9", 173.040, 140.000], ["M9", 179.040, 140.000], ["M9", 185.040, 140.000], ["M9", 215.040, 140.000], ["M9", 221.040, 140.000], ["M9", 227.040, 140.000], ["M9", 257.040, 140.000], ["M9", 263.040, 140.000], ["M9", 293.040, 140.000], ["M9", 299.040, 140.000], ["M9", 305.040, 140.000], ["M9", 17.040, 180.000], ["M9", 23.040, 180.000], ["M9", 53.040, 180.000], ["M9", 59.040, 180.000], ["M9", 65.040, 180.000], ["M9", 95.040, 180.000], ["M9", 101.040, 180.000], ["M9", 107.040, 180.000], ["M9", 137.040, 180.000], ["M9", 143.040, 180.000], ["M9", 173.040, 180.000], ["M9", 179.040, 180.000], ["M9", 185.040, 180.000], ["M9", 215.040, 180.000], ["M9", 221.040, 180.000], ["M9", 227.040, 180.000], ["M9", 257.040, 180.000], ["M9", 263.040, 180.000], ["M9", 293.040, 180.000], ["M9", 299.040, 180.000], ["M9", 305.040, 180.000]]
 sources.VSS = [["M9", 32.040, 40.000], ["M9", 38.040, 40.000], ["M9", 44.040, 40.000], ["M9", 74.040, 40.000], ["M9", 80.040, 40.000], ["M9", 86.040, 40.000], ["M9", 116.040, 40.000], ["M9", 122.040, 40.000], ["M9", 152.040, 40.000], ["M9", 158.040, 40.000], ["M9", 164.040, 40.000], ["M9", 194.040, 40.000], ["M9", 200.040, 40.000], ["M9", 206.040, 40.000], ["M9", 236.040, 40.000], ["M9", 242.040, 40.000], ["M9", 272.040, 40.000], ["M9", 278.040, 40.000], ["M9", 284.040, 40.000], ["M9", 32.040, 80.000], ["M9", 38.040, 80.000], ["M9", 44.040, 80.000], ["M9", 74.040, 80.000], ["M9", 80.040, 80.000], ["M9", 86.040, 80.000], ["M9", 116.040, 80.000], ["M9", 122.040, 80.000], ["M9", 152.040, 80.000], ["M9", 158.040, 80.000], ["M9", 164.040, 80.000], ["M9", 194.040, 80.000], ["M9", 200.040, 80.000], ["M9", 206.040, 80.000], ["M9", 236.040, 80.000], ["M9", 242.040, 80.000], ["M9", 272.040, 80.000], ["M9", 278.040, 80.000], ["M9", 284.040, 80.000], ["M9", 32.040, 120.000], ["M9", 38.040, 120.000], ["M9", 44.040, 120.000], ["M9", 74.040, 120.000], ["M9", 80.040, 120.000], ["M9", 86.040, 120.000], ["M9", 116.040, 120.000], ["M9", 122.040, 120.000], ["M9", 152.040, 120.000], ["M9", 158.040, 120.000], ["M9", 164.040, 120.000], ["M9", 194.040, 120.000], ["M9", 200.040, 120.000], ["M9", 206.040, 120.000], ["M9", 236.040, 120.000], ["M9", 242.040, 120.000], ["M9", 272.040, 120.000], ["M9", 278.040, 120.000], ["M9", 284.040, 120.000], ["M9", 32.040, 160.000], ["M9", 38.040, 160.000], ["M9", 44.040, 160.000], ["M9", 74.040, 160.000], ["M9", 80.040, 160.000], ["M9", 86.040, 160.000], ["M9", 116.040, 160.000], ["M9", 122.040, 160.000], ["M9", 152.040, 160.000], ["M9", 158.040, 160.000], ["M9", 164.040, 160.000], ["M9", 194.040, 160.000], ["M9", 200.040, 160.000], ["M9", 206.040, 160.000], ["M9", 236.040, 160.000], ["M9", 242.040, 160.000], ["M9", 272.040, 160.000], ["M9", 278.040, 160.000], ["M9", 284.040, 160.000], ["M9", 32.040, 200.000], ["M9", 38.040, 200.000], ["M9", 44.040, 200.000], ["M9", 74.040, 200.000], ["M9", 80.040, 200.000], ["M9", 86.040, 200.000], ["M9", 116.040, 200.000], ["M9", 122.040, 200.000], ["M9", 152.040, 200.000], ["M9", 158.040, 200.000], ["M9", 164.040, 200.000], ["M9", 194.040, 200.000], ["M9", 200.040, 200.000], ["M9", 206.040, 200.000], ["M9", 236.040, 200.000], ["M9", 242.040, 200.000], ["M9", 272.040, 200.000], ["M9", 278.040, 200.000], ["M9", 284.040, 200.000]]
