@@ -224,6 +224,22 @@ proc place_edge_pins {pins edge layer_name coordinates depth} {
   }
 }
 
+# Spread pins evenly over a list of track coordinates, with a free track between pins at least
+proc spread_over_tracks {pins edge layer_name low high depth tracks label} {
+  set count [llength $pins]
+  set step [expr {$count > 1 ? double([llength $tracks] - 1) / ($count - 1) : 0}]
+  if {[llength $tracks] < $count || ($count > 1 && $step < 2)} {
+    error "$edge edge from $low to $high um has [llength $tracks] free $layer_name tracks for $count pins"
+  }
+  set coordinates {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend coordinates [lindex $tracks [expr {$count > 1 ? int(round($index * $step)) : [llength $tracks] / 2}]]
+  }
+  place_edge_pins $pins $edge $layer_name $coordinates $depth
+  puts [format "Placed %d pins on %s along the %s edge from %.1f to %.1f um, one each %.1f %s" \
+    $count $layer_name $edge $low $high $step $label]
+}
+
 # Spread pins evenly over one stretch of an edge, one pin per track at most
 proc spread_pins {pins edge layer_name low high depth} {
   set block [ord::get_db_block]
@@ -234,19 +250,11 @@ proc spread_pins {pins edge layer_name low high depth} {
   set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
   set first [expr {int(ceil(($low - $offset) / $pitch))}]
   set last [expr {int(floor(($high - $offset) / $pitch))}]
-  set count [llength $pins]
-  set step [expr {$count > 1 ? double($last - $first) / ($count - 1) : 0}]
-  if {$count > 1 && $step < 2} {
-    error "$edge edge from $low to $high um has too few $layer_name tracks for $count pins"
+  set stretch {}
+  for {set track $first} {$track <= $last} {incr track} {
+    lappend stretch [expr {$offset + $track * $pitch}]
   }
-  set coordinates {}
-  for {set index 0} {$index < $count} {incr index} {
-    set track [expr {$count > 1 ? $first + int(round($index * $step)) : ($first + $last) / 2}]
-    lappend coordinates [expr {$offset + $track * $pitch}]
-  }
-  place_edge_pins $pins $edge $layer_name $coordinates $depth
-  puts [format "Placed %d pins on %s along the %s edge from %.1f to %.1f um, one each %.1f tracks" \
-    $count $layer_name $edge $low $high $step]
+  spread_over_tracks $pins $edge $layer_name $low $high $depth $stretch tracks
 }
 
 # Expand port patterns into port names in the given order

@@ -199,32 +199,22 @@ proc free_tracks {edge layer_name low high} {
   return $free
 }
 
-# Spread pins evenly over the free tracks of one stretch of an edge, with a free track between pins at least
+# Spread pins evenly over the free tracks of one stretch of an edge
 proc spread_free_pins {pins edge layer_name low high depth} {
   set free [free_tracks $edge $layer_name $low $high]
-  set count [llength $pins]
-  set step [expr {$count > 1 ? double([llength $free] - 1) / ($count - 1) : 0}]
-  if {[llength $free] < $count || ($count > 1 && $step < 2)} {
-    error "$edge edge from $low to $high um has [llength $free] free $layer_name tracks for $count pins"
-  }
-  set coordinates {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend coordinates [lindex $free [expr {$count > 1 ? int(round($index * $step)) : [llength $free] / 2}]]
-  }
-  place_edge_pins $pins $edge $layer_name $coordinates $depth
-  puts [format "Placed %d pins on %s along the %s edge from %.1f to %.1f um, one each %.1f free tracks of %d" \
-    $count $layer_name $edge $low $high $step [llength $free]]
+  spread_over_tracks $pins $edge $layer_name $low $high $depth $free "free tracks of [llength $free]"
 }
 
 # Centre a stretch of an edge on the middle band, wide enough for port_track_step free tracks a pin
 proc port_span {edge pins layer_name} {
   global die_height band port_track_step
+  set centre [expr {$die_height / 2.0}]
+  set needed [expr {$port_track_step * [llength $pins]}]
   set half [expr {$band / 2.0}]
-  while {[llength [free_tracks $edge $layer_name [expr {$die_height / 2.0 - $half}] [expr {$die_height / 2.0 + $half}]]] \
-      < $port_track_step * [llength $pins]} {
+  while {[llength [free_tracks $edge $layer_name [expr {$centre - $half}] [expr {$centre + $half}]]] < $needed} {
     set half [expr {$half + 0.5}]
   }
-  return [list [expr {$die_height / 2.0 - $half}] [expr {$die_height / 2.0 + $half}]]
+  return [list [expr {$centre - $half}] [expr {$centre + $half}]]
 }
 set request_pins [ports_in_order {req0_valid req0_ready req0_data* req1_valid req1_ready req1_data*}]
 set result_pins [ports_in_order {res0_valid res0_ready res0_data* res1_valid res1_ready res1_data*}]
