@@ -530,3 +530,35 @@ proc register_arrivals {clock} {
   }
   return $figures
 }
+
+# Walk a clock's nets from one net down through buffers and, if asked, clock gates
+proc nets_below {top through} {
+  set found {}
+  set nets [list $top]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp $through [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Tell whether a net feeds buffers alone
+proc drives_only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}

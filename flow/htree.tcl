@@ -91,37 +91,6 @@ proc clock_net_create {name} {
   return $net
 }
 
-# Walk a clock's nets from one net down through buffers and, if asked, clock gates
-proc nets_below {top through} {
-  set found {}
-  set nets [list $top]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp $through [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc drives_only_buffers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Clock a macro pin from a buffer of its own on the parent net of the nearest register leaf
 proc hang_on_leaf {iterm top master_name index} {
   set block [ord::get_db_block]

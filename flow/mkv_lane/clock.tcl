@@ -23,37 +23,6 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# Walk a clock's nets from its port, through buffers and, if asked, clock gates
-proc clock_nets {port through} {
-  set found {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp $through [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc drives_only_buffers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Give each memory a clock buffer of its own beside the nearest ungated register leaf
 # The buffer hangs on the leaf's parent net, so the memory is clocked at about the registers' time without
 # loading a leaf that already drives its registers.
@@ -72,7 +41,8 @@ dict for {inst iterms} $memory_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set best {}
   set best_distance inf
-  foreach net [clock_nets [dict get $memory_roots $inst] {^BUF}] {
+  set root_net [[$block findBTerm [dict get $memory_roots $inst]] getNet]
+  foreach net [nets_below $root_net {^BUF}] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [drives_only_buffers $net]} {
       continue
@@ -88,7 +58,8 @@ dict for {inst iterms} $memory_pins {
     error "no register leaf for [$inst getName]"
   }
   set parent [[$best findITerm A] getNet]
-  set lift [expr {[dict exists $memory_clock_lift [[$inst getMaster] getName]] ? [dict get $memory_clock_lift [[$inst getMaster] getName]] : 0}]
+  set master_name [[$inst getMaster] getName]
+  set lift [expr {[dict exists $memory_clock_lift $master_name] ? [dict get $memory_clock_lift $master_name] : 0}]
   for {set level 0} {$level < $lift} {incr level} {
     set driver [[$parent getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -124,7 +95,7 @@ source flow/ndr.tcl
 create_clock_rule clock_double [concat {*}[lmap name $clock_ndr_layers {list $name 1 2}]]
 set upper 0
 foreach port {clk ring_clk} {
-  foreach net [clock_nets $port {^(BUF|ICG)}] {
+  foreach net [nets_below [[$block findBTerm $port] getNet] {^(BUF|ICG)}] {
     if {[drives_only_buffers $net]} {
       assign_ndr -ndr clock_double -net [$net getName]
       incr upper
