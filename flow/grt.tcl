@@ -62,6 +62,21 @@ repair_drivers
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $setup_margin $hold_margin $scan_enable_port
 
+# Sum a congestion report's overflow, in tracks and in grid cells
+proc guide_overflow {report} {
+  set overflow 0
+  set cells 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {-> count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
+      incr overflow $count
+      incr cells
+    }
+    close $file
+  }
+  return [list $overflow $cells]
+}
+
 # Legalize and reroute the moved nets
 # The hold buffers at the fill inputs crowd the north-east corner, and the guides there overflow by a few tracks.
 # The overflow is left to the detailed router, since the layer adjustment keeps a quarter of each layer's tracks
@@ -71,16 +86,7 @@ legalize $out/reports/grt_moves.txt
 global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt -allow_congestion
 global_connect
 check_placement -verbose
-set overflow 0
-set overflow_cells 0
-if {[file exists $out/reports/congestion.rpt]} {
-  set file [open $out/reports/congestion.rpt]
-  foreach {-> count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-    incr overflow $count
-    incr overflow_cells
-  }
-  close $file
-}
+lassign [guide_overflow $out/reports/congestion.rpt] overflow overflow_cells
 puts "Guides overflow by $overflow tracks in $overflow_cells grid cells after repair"
 
 # Repair setup again on the legalized cells and their rerouted guides
@@ -96,16 +102,7 @@ repair_timing -setup -setup_margin $setup_margin
 legalize $out/reports/grt_moves_second.txt
 global_route -end_incremental -congestion_report_file $out/reports/congestion_second.rpt -allow_congestion
 global_connect
-set overflow 0
-set overflow_cells 0
-if {[file exists $out/reports/congestion_second.rpt]} {
-  set file [open $out/reports/congestion_second.rpt]
-  foreach {-> count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-    incr overflow $count
-    incr overflow_cells
-  }
-  close $file
-}
+lassign [guide_overflow $out/reports/congestion_second.rpt] overflow overflow_cells
 puts "Guides overflow by $overflow tracks in $overflow_cells grid cells after the second repair"
 
 # Report the routed guides
