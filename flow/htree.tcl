@@ -166,7 +166,9 @@ proc split_far_sinks {top limit master_name} {
       set input $parent
       for {set stage 1} {$stage <= $stages} {incr stage} {
         set fraction [expr {double($stage) / $stages}]
-        set spot [find_spot $master [expr {$start_x + $fraction * ($x - $start_x)}] [expr {$start_y + $fraction * ($y - $start_y)}] "" 40]
+        set spot_x [expr {$start_x + $fraction * ($x - $start_x)}]
+        set spot_y [expr {$start_y + $fraction * ($y - $start_y)}]
+        set spot [find_spot $master $spot_x $spot_y "" 40]
         set inst [place_cell clkbuf_far_${count}_$stage $master $spot PLACED]
         set output [clock_net_create clknet_[$inst getName]]
         [$inst findITerm A] connect $input

@@ -583,7 +583,8 @@ foreach {label corner} {late SS early FF} {
   dict for {lane figures} $taps {
     puts $summary [format "%-28s %.1f" tap_${lane}_${corner}_ps [lindex [dict get $figures $label] 1]]
   }
-  puts $summary [format "%-28s %.1f" tap_spread_${corner}_ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts $summary [format "%-28s %.1f" tap_spread_${corner}_ps $tap_spread]
   foreach {part figures} [list registers $registers banks $bank_figures] {
     lassign [dict get $figures $label] low mean high
     puts $summary [format "%-28s %.1f %.1f %.1f" ${part}_${corner}_min_mean_max_ps $low $mean $high]
