@@ -86,7 +86,7 @@ set pull_depth 0.0
 set keep_port_nets 1
 
 # Placement
-set place_density 0.66
+set place_density 0.60
 # The request and result pins sit at the die's edge beyond the lanes, and the global placer leaves some cells
 # over a lane, up to a lane's width from the nearest row. The legalizer's default reach (500 sites, 100 rows)
 # left one of the top's result buffer registers without a site (DPL-0036).
@@ -129,7 +129,9 @@ set hold_margin 10
 # of 835 (top-grt-4). With the wire limit off, the first route of top-grt-8 left 27 gcells of the column one track
 # over, 19 of them north-south, and 5 points less on M2 to M5 left 20 (top-grt-9), round the clock gates at the
 # centre and along the trunk.
-set layer_adjustment {M2 0.15 M3 0.05 M4 0.15 M5 0.05 M6 0.05 M7 0.0}
+# On the wider column the adjustments of top-grt-6 return, whose detailed route ended clean in 95 minutes
+# (top-route-3). With 10 points less on M2 to M5, global routing passed but detailed routing stalled in the strip.
+set layer_adjustment {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.05 M7 0.0}
 # Each flavour needs its own fill, since the placer keeps a flavour's cells apart from the others.
 set fill_cells {}
 foreach vt $vt_list {
