@@ -65,6 +65,10 @@ top-grt-18         647a788   mkv_top   grt        +0.1       0            +0.5  
 top-route-6        8326049   mkv_top   route      see rec.   see rec.     see rec.   0         30     9,379           60.3%
 top-route-7        647a788   mkv_top   route      see rec.   see rec.     see rec.   0         179    9,365           60.2%
 top-place-3        8a0bebe   mkv_top   placement  +31.0      0            +30.0      n/a       n/a    8,587           55.2%
+lane-route-10      e660d41   mkv_lane  GDS        +0.9       0            +9.0       0         0      4,198           see rec.
+lane-signoff-8     e660d41   mkv_lane  sign-off   +0.9       0            +9.3       0         0      4,198           see rec.
+top-grt-19         e660d41   mkv_top   grt        -32.3      -36.7        -2.5       0         n/a    n/a             n/a
+top-grt-20         e660d41*  mkv_top   grt        -1.9       -1.9         +10.0      0         n/a    9,354           49.2%
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -113,3 +117,5 @@ Records
 * ``top-grt-17.rst``: the column widened to the aspect limit, and an update pin under a bank whose port buffer stands 37 um away
 * ``top-grt-18.rst``: the south and north pins kept to the logic strip; the global-route stage meets setup and hold at SS and FF
 * ``top-route-6.rst``: two detailed routes on the 1.45:1 outline stopped unfinished (top-route-6 and -7), the column's cell density at placement (top-place-3), and the taller lane with a wider column
+* ``lane-route-10.rst``: the lane on the taller outline (lane-route-10), and its sign-off's port-register skew from one clock net routed round a replay file (lane-signoff-8)
+* ``top-grt-19.rst``: the top on the wider column to global route, at two placement densities and layer adjustments (top-grt-19 and -20)
