@@ -69,6 +69,8 @@ lane-route-10      e660d41   mkv_lane  GDS        +0.9       0            +9.0  
 lane-signoff-8     e660d41   mkv_lane  sign-off   +0.9       0            +9.3       0         0      4,198           see rec.
 top-grt-19         e660d41   mkv_top   grt        -32.3      -36.7        -2.5       0         n/a    n/a             n/a
 top-grt-20         e660d41*  mkv_top   grt        -1.9       -1.9         +10.0      0         n/a    9,354           49.2%
+top-route-8        8833dea   mkv_top   route      n/a        n/a          n/a        0         0      n/a             n/a
+lane-route-11      693f33b*  mkv_lane  ECO        n/a        n/a          n/a        0         199    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -119,3 +121,5 @@ Records
 * ``top-route-6.rst``: two detailed routes on the 1.45:1 outline stopped unfinished (top-route-6 and -7), the column's cell density at placement (top-place-3), and the taller lane with a wider column
 * ``lane-route-10.rst``: the lane on the taller outline (lane-route-10), and its sign-off's port-register skew from one clock net routed round a replay file (lane-signoff-8)
 * ``top-grt-19.rst``: the top on the wider column to global route, at two placement densities and layer adjustments (top-grt-19 and -20)
+* ``top-route-8.rst``: the top's detailed route on the wider column, clean after eight passes in 52 minutes
+* ``lane-route-11.rst``: a channel north of the lane's replay files, which narrows the lane's clock spread, and the ECO that stopped on four new buffers' nets

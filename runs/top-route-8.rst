@@ -1,0 +1,33 @@
+Detailed route of the top on the wider column
+=============================================
+
+The route stage (24 passes at most, 8 threads) ran on top-grt-20's
+database, commit 8833dea's settings, beside a lane run. It ended with no
+marker after its eighth pass, in 52 minutes for the stage (47 minutes of
+detailed routing, peak memory 16.1 GB). Wire length 941,345 um, 711,748
+vias.
+
+======  ============  ============  ============  ============
+Pass    top-route-3   top-route-6   top-route-7   top-route-8
+======  ============  ============  ============  ============
+0       47,620        59,635        56,934        28,666
+1       15,030        23,494        20,746        4,853
+2       13,351        22,361        19,460        3,946
+3       2,030         n/a           n/a           223
+4       745           n/a           n/a           7
+5       451           1,696         n/a           2
+6       277           n/a           1,330         2
+7       214           n/a           n/a           0
+======  ============  ============  ============  ============
+
+Passes 0 to 3 took 13.6, 16.0, 10.4 and 5.0 minutes, and the last four
+under 2 minutes together. After pass 2, most markers lay in the middle
+band east of the strip's centre line (x 140 to 200 um, y 100 to 120 um,
+1,028 of 3,946), as on the narrower column, and 199 at the strip's south
+end. They were end-of-line keep-outs (1,951), spacing (565 and 438) and
+shorts (542).
+
+Against top-route-6, the pass-0 markers halved and pass 4 left 7 in
+place of about 1,500. The wider column, the lower placement density and
+the larger layer adjustments came together in this run, so their shares
+are not separated.
