@@ -69,7 +69,7 @@ lane-route-10      e660d41   mkv_lane  GDS        +0.9       0            +9.0  
 lane-signoff-8     e660d41   mkv_lane  sign-off   +0.9       0            +9.3       0         0      4,198           see rec.
 top-grt-19         e660d41   mkv_top   grt        -32.3      -36.7        -2.5       0         n/a    n/a             n/a
 top-grt-20         e660d41*  mkv_top   grt        -1.9       -1.9         +10.0      0         n/a    9,354           49.2%
-top-route-8        8833dea   mkv_top   route      n/a        n/a          n/a        0         0      n/a             n/a
+top-route-8        e660d41*  mkv_top   route      n/a        n/a          n/a        0         0      n/a             n/a
 lane-route-11      693f33b*  mkv_lane  ECO        n/a        n/a          n/a        0         199    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 

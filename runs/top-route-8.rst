@@ -2,7 +2,8 @@ Detailed route of the top on the wider column
 =============================================
 
 The route stage (24 passes at most, 8 threads) ran on top-grt-20's
-database, commit 8833dea's settings, beside a lane run. It ended with no
+database (commit e660d41 with the settings that commit 8833dea took),
+beside a lane run. It ended with no
 marker after its eighth pass, in 52 minutes for the stage (47 minutes of
 detailed routing, peak memory 16.1 GB). Wire length 941,345 um, 711,748
 vias.
