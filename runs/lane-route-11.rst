@@ -31,3 +31,10 @@ lane. A route of every signal net from new guides left 199 markers on the
 same nets, so the cause lies in those buffers or their guides, not in the
 order of routing. It was not found in this session, and neither change
 was committed. The lane of lane-route-10 stays the flow's lane.
+
+The flop named by DRT-1231 stands at (10.746, 103.410) um, in the rows
+that the channel opened above the first replay file's halo (y 101.9 to
+104.2 um), among 20 other cells within 2 um. The placer filled the
+channel's eight rows with the replay logic, so the channel carries cells
+as well as the M4 wires it was made for. A placement blockage over the
+channel, so that it holds only wires, is the next change to try.
