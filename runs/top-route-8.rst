@@ -32,3 +32,26 @@ Against top-route-6, the pass-0 markers halved and pass 4 left 7 in
 place of about 1,500. The wider column, the lower placement density and
 the larger layer adjustments came together in this run, so their shares
 are not separated.
+
+ECO stage
+---------
+
+The ECO stage ran on this route and was stopped after 70 minutes. On
+the route's extraction it read -43.5 ps SS setup (TNS -2,543.5 ps) and
+-7.5 ps FF hold (TNS -274.6 ps). It swapped 403 cells to SLVT, inserted
+927 hold delay cells in four rounds, and its slew repair found 212 pins
+over the limit on the routed wires and inserted 223 buffers in 163 nets.
+It then unrouted 1,771 nets. Each route after that stopped on a
+scan-enable pin without access::
+
+  Route attempt 1 stopped at g_lane\[2\].u_queue.entry\[715\]_reg, which loses its wires too
+  Route attempt 2 stopped at res1_data\[186\]_reg, which loses its wires too
+  Route attempt 3 stopped at g_lane\[2\].u_queue.entry\[1100\]_reg, which loses its wires too
+
+The three pins hang on scan-enable distribution nets of 55 pins, each
+driven by a BUFx24 that the placement repair inserted. The fourth attempt
+stood at 3,479 markers for 21 passes. Each retry frees one flop's wires,
+so at one flop a retry of about eight minutes the stage cannot end within
+its six attempts. No final layout of the top exists on this outline yet.
+Keeping the scan-enable nets out of the ECO's buffering, by repairing
+their slew with margin before routing, is the next change to try.
