@@ -53,5 +53,6 @@ driven by a BUFx24 that the placement repair inserted. The fourth attempt
 stood at 3,479 markers for 21 passes. Each retry frees one flop's wires,
 so at one flop a retry of about eight minutes the stage cannot end within
 its six attempts. No final layout of the top exists on this outline yet.
-Keeping the scan-enable nets out of the ECO's buffering, by repairing
-their slew with margin before routing, is the next change to try.
+Whether the slew repair's buffers sit on those nets was not checked. If
+they do, repairing the scan-enable nets' slew with margin before routing,
+so that the ECO leaves them routed, is the next change to try.
