@@ -74,13 +74,12 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # Place the macros
 # Every macro has its pins on its west edge, so each is mirrored to face east, towards the logic and the lane's pins.
-# The replay files sit flush with the north edge and the cache against the west edge below them, so no short row
-# is left between a macro and the core edge.
+# The replay files sit a routing channel below the north edge and the cache against the west edge below them.
 set cache_insts [dict get $macros fakeram7_64x256]
 set regfile_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $macros fakeregfile_64x64]]
 lassign [master_size fakeram7_64x256] cache_width cache_height
 lassign [master_size fakeregfile_64x64] regfile_width regfile_height
-set regfile_y [expr {$core_uy - $regfile_height}]
+set regfile_y [expr {$core_uy - $regfile_edge_gap - $regfile_height}]
 set cache_y [expr {$core_ly + [snap_down [expr {$regfile_y - $cache_regfile_gap - $cache_height - $core_ly}] $row_height]}]
 
 # Put each macro's origin on an M4 track
@@ -116,6 +115,26 @@ foreach inst [concat $cache_insts $regfile_insts] {
 
 # Cut rows at the macros and drop rows too short to carry a tap
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Take the rows out of the channel above the replay files
+# The channel is there for M4 wires out of the gaps between the files. With rows, the placer filled it with the
+# replay logic, and a flop there lost its pin access in the ECO (lane-route-11).
+set channel_x [expr {[[[lindex $regfile_insts end] getBBox] xMax] + int($macro_halo * $dbu)}]
+set channel_y [[[lindex $regfile_insts 0] getBBox] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $channel_y || [$box xMin] >= $channel_x} {
+    continue
+  }
+  lassign [list [$row getName] [$row getSite] [$row getOrient] [$row getSpacing] [$box xMin] [$box xMax] [$box yMin]] \
+    name site orient spacing row_x row_end row_y
+  odb::dbRow_destroy $row
+  set start [expr {$row_x + int(ceil(double($channel_x - $row_x) / $spacing)) * $spacing}]
+  set sites [expr {($row_end - $start) / $spacing}]
+  if {$sites * $spacing >= $min_row_width * $dbu} {
+    odb::dbRow_create $block $name $site $start $row_y $orient HORIZONTAL $sites $spacing
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # Place the signal pins in data-flow order along the east edge

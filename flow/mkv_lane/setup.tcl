@@ -26,6 +26,10 @@ set min_row_width 14.0
 set tap_distance 25
 set regfile_gap 20.0
 set cache_regfile_gap 22.0
+# M4 cannot cross a replay file and the lane has no M6, so with the files flush with the north edge the gaps
+# between them were dead ends. A clock net from a buffer in one gap to leaves east of the next file ran 164 um
+# round its south end, and its leaves came 60 ps late (lane-route-10). The channel holds no cells.
+set regfile_edge_gap 4.32
 
 # Pins
 set signal_pin_layer M4
