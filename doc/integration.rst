@@ -78,10 +78,10 @@ its side.
 ============  ===========  ===========  =======================  ===========  ==========
 Instance      Corner       Orientation  Lower-left corner (um)   Signal pins  ``clk`` pin
 ============  ===========  ===========  =======================  ===========  ==========
-``u_lane0``   north-west   R0           (0, 110.160)             east edge    south edge
+``u_lane0``   north-west   R0           (0, 114.480)             east edge    south edge
 ``u_lane1``   south-west   MX           (0, 0)                   east edge    north edge
-``u_lane2``   south-east   R180         (208.656, 0)             west edge    north edge
-``u_lane3``   north-east   MY           (208.656, 110.160)       west edge    south edge
+``u_lane2``   south-east   R180         (221.616, 0)             west edge    north edge
+``u_lane3``   north-east   MY           (221.616, 114.480)       west edge    south edge
 ============  ===========  ===========  =======================  ===========  ==========
 
 The channels between the north and south lanes are 9.72 um high. The

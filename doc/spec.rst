@@ -912,6 +912,16 @@ mean. The first synthesis gives 24,795 cells at 7 slots, 13% more than
 the 22,000 of this table, and the floorplan step sizes the lane from the
 measured cell area instead.
 
+Inside the lane, the context cache SRAM stands against the west edge and
+the three replay files in a row above it, all with their pins facing
+east. M4 cannot cross a replay file and the lane has no M6, so the files
+sit 4.32 um below the core's north edge, and that channel has no rows.
+With the files flush with the north edge, the gaps between them were
+dead ends, and one clock net ran 164 um round a file, which put its
+registers 60 ps late and missed the port-register skew (lane-route-10).
+With the channel its register clocks spread 44.0 ps after routing, in
+place of 116.4 ps (lane-route-12).
+
 Column and outline
 ~~~~~~~~~~~~~~~~~~
 

@@ -71,6 +71,10 @@ top-grt-19         e660d41   mkv_top   grt        -32.3      -36.7        -2.5  
 top-grt-20         e660d41*  mkv_top   grt        -1.9       -1.9         +10.0      0         n/a    9,354           49.2%
 top-route-8        e660d41*  mkv_top   route      n/a        n/a          n/a        0         0      n/a             n/a
 lane-route-11      693f33b*  mkv_lane  ECO        n/a        n/a          n/a        0         199    n/a             n/a
+lane-route-12      693f33b*  mkv_lane  GDS        +1.0       0            +8.8       0         0      4,172           62.1%
+lane-signoff-9     0d7c16c   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
+lane-signoff-10    6d92299   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
+top-grt-21         8833dea*  mkv_top   grt        see rec.   see rec.     see rec.   0         n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -123,3 +127,4 @@ Records
 * ``top-grt-19.rst``: the top on the wider column to global route, at two placement densities and layer adjustments (top-grt-19 and -20)
 * ``top-route-8.rst``: the top's detailed route on the wider column, clean after eight passes in 52 minutes
 * ``lane-route-11.rst``: a channel north of the lane's replay files, which narrows the lane's clock spread, and the ECO that stopped on four new buffers' nets
+* ``lane-route-12.rst``: the lane with a wire channel above its replay files (lane-route-12), its SIGNOFF PASS (lane-signoff-9 and -10), and the top's tree on it (top-grt-21)
