@@ -74,7 +74,7 @@ lane-route-11      693f33b*  mkv_lane  ECO        n/a        n/a          n/a   
 lane-route-12      693f33b*  mkv_lane  GDS        +1.0       0            +8.8       0         0      4,172           62.1%
 lane-signoff-9     0d7c16c   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
 lane-signoff-10    6d92299   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
-top-grt-21         8833dea*  mkv_top   grt        see rec.   see rec.     see rec.   0         n/a    n/a             n/a
+top-grt-21         8833dea*  mkv_top   grt        -43.7      -1,012.3     -1.8       0         n/a    n/a             49.3%
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core

@@ -49,3 +49,16 @@ The top's tree stage on this lane (top-grt-21) estimates flat skew at
 60.6 ps at SS and 49.6 ps at FF, insertion at 530.7 and 291.5 ps, and the
 taps 2.2 and 1.7 ps apart, against 118.3 ps of flat skew at SS on the lane
 of lane-route-10.
+
+top-grt-21 then ran the top's tree, clock and global-route stages of
+commit 8833dea, with this lane's working-tree change, on top-grt-20's
+stitched placement and this lane's views. The global route has no
+overflow (2 gcells over in its 2D stage). Setup at SS stood at -76.3 ps
+after the first route, -21.3 ps after legalization and -43.7 ps (TNS
+-1,012.3 ps) after the second repair, worst on the result port registers
+``res0_data[9]_reg`` to ``res0_data[68]_reg``; FF hold ended at -1.8 ps.
+On the lane of lane-route-10, top-grt-20 had ended at -1.9 ps. The
+cause, which lies in the paths from the lanes' result outputs through the
+merge with the new lane views, was not read in this session, and the top
+was not routed on this lane.
+

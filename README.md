@@ -33,7 +33,8 @@ and +10.0 ps FF hold (top-grt-20), and its detailed route is clean after
 eight passes in 52 minutes (top-route-8). On the 1.45:1 outline before
 it, no detailed route had ended (top-route-5 to -7). The tree stage
 estimated flat skew at 118.3 ps at SS on the lane of lane-route-10, and
-60.6 ps at SS and 49.6 ps at FF on the present lane (top-grt-21). The
+60.6 ps at SS and 49.6 ps at FF on the present lane (top-grt-21), whose
+global-route stage ends at -43.7 ps SS setup on result port registers. The
 top's ECO on top-route-8 stopped on scan-enable pins without pin access,
 one flop a retry, so no final top layout exists on this outline. The
 top's last full sign-off run is still top-signoff-1 (commit 4babc69), on
