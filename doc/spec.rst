@@ -852,7 +852,8 @@ still had 30 markers after 18 passes of 10 to 30 minutes (top-route-6).
 Region                        Place
 ============================  ======================================================
 lane 0, 1, 2, 3               north-west R0, south-west MX, south-east R180,
-                              north-east MY, each 92 x 97 um
+                              north-east MY, each 88.344 x 104.760 um as built
+                              (first plan 92 x 97 um, see `Outline as built`_)
 channel                       10 um at mid height on each side, between the north
                               and south lanes, holds the H-tree bar and leaf buffers
 lane to column gap            2 um
@@ -860,7 +861,8 @@ central column                two rows of two banks at its north and south ends,
                               pin edges facing a 25 um logic strip down the middle
 logic strip                   each bank's read register and arbiter beside its
                               pins, update registers at the south end
-middle band                   95 x 37 um between the bank rows, merge, queues and
+middle band                   between the bank rows (95 x 37 um in the first plan,
+                              133.3 x 51.2 um as built), merge, queues and
                               crossbar registers near the H-tree centre
 ============================  ======================================================
 
@@ -1000,6 +1002,14 @@ over the bank at an 809 ps slew (top-grt-17). The south edge holds the
 holds the 6 ring pins, ``scan_en``, ``test_mode`` and the 62 scan pins
 of 31 chains. The pins leave out every track within a free track of an
 M7 strap, which leaves 807 of the strip's 980 tracks on the north edge.
+
+On the west and east edges each port's valid and ready pins stand at the
+middle of its span, level with the middle band, and its data pins beyond
+them. ``res0_ready`` enables the hold of all 192 result data registers of
+its port, and with its pin at the span's south end, 34 um south of the
+band, those registers missed setup by up to 43.7 ps at SS after global
+routing (top-grt-21); with the handshake pins at the middle, the stage
+ended at -28.0 ps on one request data register (top-grt-22).
 
 Routing and power
 ~~~~~~~~~~~~~~~~~

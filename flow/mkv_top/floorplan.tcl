@@ -216,8 +216,12 @@ proc port_span {edge pins layer_name} {
   }
   return [list [expr {$centre - $half}] [expr {$centre + $half}]]
 }
-set request_pins [ports_in_order {req0_valid req0_ready req0_data* req1_valid req1_ready req1_data*}]
-set result_pins [ports_in_order {res0_valid res0_ready res0_data* res1_valid res1_ready res1_data*}]
+# Each port's handshake pins stand at the middle of its span, nearest the middle band's rows, and its data pins
+# beyond them. With res0_ready at the span's south end, 34 um south of the band, its port net carried 47.5 fF to
+# the port buffer in the band at a 282 ps slew, and the enables of its 192 data registers missed setup by up to
+# 43.7 ps at SS after global routing (top-grt-21).
+set request_pins [ports_in_order {req0_data* req0_valid req0_ready req1_ready req1_valid req1_data*}]
+set result_pins [ports_in_order {res0_data* res0_valid res0_ready res1_ready res1_valid res1_data*}]
 spread_free_pins $request_pins west $request_layer {*}[port_span west $request_pins $request_layer] $pin_depth
 spread_free_pins $result_pins east $result_layer {*}[port_span east $result_pins $result_layer] $pin_depth
 set update_pins [ports_in_order {upd_valid upd_ready upd_done upd_index* upd_data*}]
