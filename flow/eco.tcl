@@ -231,36 +231,89 @@ proc reroute_changes {cells marker_file} {
     }
   }
   puts "Found $marked more nets with router markers"
+  puts "ECO changed $changed cells and touched [dict size $touched] nets"
+
+  # Route the touched nets again, or every signal net
+  # At the top, 1,204 new and moved cells among the routed wires of the logic strip left 3,479 markers after the
+  # incremental route, and its passes stopped gaining from the fifth on (top-route-8). A level that sets
+  # eco_reroute_limit has every signal net's wires removed once more cells than that have changed, or once the
+  # incremental route fails; the clock nets keep theirs. The guides are made again for every net.
+  set full [expr {[info exists ::eco_reroute_limit] && $changed > $::eco_reroute_limit}]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO changed $changed cells and unrouted [dict size $touched] nets"
+  if {!$full} {
+    set_layer_adjustments
+    global_route -allow_congestion
+    if {![route_touched] && [info exists ::eco_reroute_limit]} {
+      set full 1
+    }
+  }
+  set rerouted [dict size $touched]
+  if {$full} {
+    set rerouted [expr {$rerouted + [unroute_signal_nets]}]
+    puts "ECO unrouted $rerouted nets, every signal net among them"
+    set_layer_adjustments
+    global_route -allow_congestion
+    detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+  } else {
+    puts "ECO unrouted $rerouted nets"
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  return [list $changed $rerouted $marked [drt::detailed_route_num_drvs]]
+}
 
-  # Guide every net again; the detailed router keeps the wires that are there and routes the others
-  set_layer_adjustments
-  global_route -allow_congestion
-
-  # Route the changed nets again and fill
-  # A pin that the router finds no access to stops it (DRT-1231), on cells that the ECO may not have touched. The
-  # wires of every net on that cell are then removed as well, and the route runs again.
+# Route the nets without wires, keeping the others
+# A pin that the router finds no access to stops it (DRT-1231), on cells that the ECO may not have touched. The
+# wires of every net on that cell are then removed as well, and the route runs again. Gives 1 once the route has
+# ended without markers, and 0 where it has not or, at a level with eco_reroute_limit, where its attempts ran out.
+proc route_touched {} {
+  set limit [expr {[info exists ::eco_reroute_limit] ? 3 : 6}]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
       break
     }
-    if {$attempt >= 6 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} [exec tail -n 40 $::env(FLOW_LOG)] -> cell]} {
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} [exec tail -n 40 $::env(FLOW_LOG)] -> cell]} {
       error "ECO detailed route failed: $message"
+    }
+    if {$attempt >= $limit} {
+      if {![info exists ::eco_reroute_limit]} {
+        error "ECO detailed route failed: $message"
+      }
+      puts "Route attempt $attempt stopped at $cell, the last of $limit"
+      return 0
     }
     puts "Route attempt $attempt stopped at $cell, which loses its wires too"
     unroute_cell $cell
     global_route -allow_congestion
   }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  return [list $changed [dict size $touched] $marked [drt::detailed_route_num_drvs]]
+  set left [drt::detailed_route_num_drvs]
+  if {$left} {
+    puts "The incremental route left $left markers"
+    return 0
+  }
+  return 1
+}
+
+# Remove the wires of every signal net, and give their count
+proc unroute_signal_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
 }
 
 proc unroute_cell {name} {

@@ -120,6 +120,10 @@ set scan_enable_port scan_en
 
 # Timing repair
 set hold_margin 10
+# The ECO routes every signal net again once it has changed more cells than this (see the ECO stage). Its
+# incremental route of 1,204 changed cells among the logic strip's wires stopped on flops' pins without access
+# and then at 3,479 markers (top-route-8).
+set eco_reroute_limit 300
 
 # Routing
 # Over the banks and the lanes only M6 runs east-west, and the first global route of the top overflowed there,
