@@ -75,6 +75,11 @@ lane-route-12      693f33b*  mkv_lane  GDS        +1.0       0            +8.8  
 lane-signoff-9     0d7c16c   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
 lane-signoff-10    6d92299   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
 top-grt-21         8833dea*  mkv_top   grt        -43.7      -1,012.3     -1.8       0         n/a    n/a             49.3%
+top-route-9        8833dea*  mkv_top   route      -111.8     -10,848.6    -10.2      0         0      n/a             n/a
+top-grt-22         ddd97c6*  mkv_top   grt        -28.0      -28.0        +7.7       0         n/a    9,351.6         49.1%
+top-grt-23         ddd97c6*  mkv_top   grt        -42.0      -59.2        +7.5       0         n/a    n/a             n/a
+top-grt-24         c1bdffc*  mkv_top   grt        -71.6      -73.9        +7.3       0         n/a    n/a             n/a
+top-route-10       ddd97c6*  mkv_top   ECO        -86.2      -601.4       +5.5       0         0      n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -128,3 +133,4 @@ Records
 * ``top-route-8.rst``: the top's detailed route on the wider column, clean after eight passes in 52 minutes
 * ``lane-route-11.rst``: a channel north of the lane's replay files, which narrows the lane's clock spread, and the ECO that stopped on four new buffers' nets
 * ``lane-route-12.rst``: the lane with a wire channel above its replay files (lane-route-12), its SIGNOFF PASS (lane-signoff-9 and -10), and the top's tree on it (top-grt-21)
+* ``top-grt-22.rst``: the route of top-grt-21 (top-route-9), the handshake pins at the middle of each port span (top-grt-22), input port buffers at the nearest rows (top-grt-23), critical nets first in global routing (top-grt-24), and the route and full-reroute ECO of top-grt-22 (top-route-10)
