@@ -80,6 +80,7 @@ top-grt-22         ddd97c6*  mkv_top   grt        -28.0      -28.0        +7.7  
 top-grt-23         ddd97c6*  mkv_top   grt        -42.0      -59.2        +7.5       0         n/a    n/a             n/a
 top-grt-24         c1bdffc*  mkv_top   grt        -71.6      -73.9        +7.3       0         n/a    n/a             n/a
 top-route-10       ddd97c6*  mkv_top   ECO        -86.2      -601.4       +5.5       0         0      n/a             n/a
+top-signoff-2      19744b0   mkv_top   sign-off   -68.3      -279.1       -2.8       0         0      9,474.2         n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -134,3 +135,4 @@ Records
 * ``lane-route-11.rst``: a channel north of the lane's replay files, which narrows the lane's clock spread, and the ECO that stopped on four new buffers' nets
 * ``lane-route-12.rst``: the lane with a wire channel above its replay files (lane-route-12), its SIGNOFF PASS (lane-signoff-9 and -10), and the top's tree on it (top-grt-21)
 * ``top-grt-22.rst``: the route of top-grt-21 (top-route-9), the handshake pins at the middle of each port span (top-grt-22), input port buffers at the nearest rows (top-grt-23), critical nets first in global routing (top-grt-24), and the route and full-reroute ECO of top-grt-22 (top-route-10)
+* ``top-signoff-2.rst``: the top's sign-off run on top-route-10, and the own checks on its layouts
