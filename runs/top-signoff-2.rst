@@ -34,8 +34,13 @@ of 24), the port-register skew of the clocks check, and the goals (die
 area 67,956 um2 against 68,000) pass. The three pending rows that no
 longer fail (the synchronizer entry, the routing rules and the lane's
 level) were removed, and rows for the lane LEF and the functional scan
-outputs were added. The record check compares against top-signoff-1's
-figures in ``runs/signoff.csv``, which this run was not recorded over.
+outputs were added. The record check compared against top-signoff-1's
+figures in ``runs/signoff.csv``. A second run on the same layouts,
+``--only design,size,placement,exceptions,slack,bench --record`` with its
+own output folder (top-record-2, SIGNOFF PARTIAL, the slack items as in
+this run), wrote 19 figures of these layouts into that file; power, wire
+length and timed endpoints keep top-signoff-1's figures, which this run
+found within 2%.
 
 Own checks on the same layouts, each run alone after the sign-off run
 had ended (clock tree and flat timing read its netlists and SPEF):

@@ -41,8 +41,10 @@ cross a lane and a bank with no row for a buffer; hold -2.8 ps at FF on
 1.86% against 1.4%; clock slew at TT on 82 pins; 16 unlisted scan
 crossings; a lane LEF that differs from the one in the top's database;
 and two scan outputs in the functional mode. Each is a row in
-`signoff/pending`; the record check also fails, since `runs/signoff.csv`
-still holds top-signoff-1's figures. On the same layouts the own checks
+`signoff/pending`. The record check failed too, since `runs/signoff.csv`
+held top-signoff-1's figures; a run of the checks that make them, with
+`--record` (top-record-2), has since written this layout's figures
+there. On the same layouts the own checks
 of flat skew (69.4 ps at SS), insertion, tap spread, channels, aspect,
 SLVT share, hold buffers and scan shift pass, and flat timing misses
 setup at SS by 56.0 ps and hold at FF by 1.8 ps.
