@@ -61,4 +61,7 @@ Flat hold, shift                    +19.6 ps         +9.5 ps
 Channels 9.72 um, aspect 1.41, SLVT 4.14% of the top's cells, hold
 buffers 2.57% of its cell area, the lane master in its four
 orientations, and the scan shift through all 31 chains passed. The IR
-budget's sum was not run.
+budget's sum passed: 0.506% in the lane and 1.734% in the top on VDD
+(2.241%), 0.501% and 1.858% on VSS (2.359%), against 2.5%. The drop map
+of this run is ``runs/mkv_top-ir.png`` (``make ir-picture``), worst in
+u_lane1 at (44.2, 52.4) um.

@@ -73,7 +73,7 @@ measured figure, with the run and the commit that made it;
 | Flat skew | at most 100 ps | 69.4 ps at SS, 46.0 ps at FF | own check on top-signoff-2's layouts |
 | Spread of the four taps | at most 15 ps | 2.3 ps at SS, 2.1 ps at FF | own check on top-signoff-2's layouts |
 | Hold buffers | under 10% of cell area | lane 1.74%; top 2.57% | own check on the layouts of lane-route-12 and top-signoff-2 |
-| Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 1.73% on VDD and 1.86% on VSS (misses) | lane-signoff-10 (6d92299); top-signoff-2 |
+| Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 1.73% on VDD and 1.86% on VSS (misses); sum 2.24% and 2.36% (own check passes); map in `runs/mkv_top-ir.png` | lane-signoff-10 (6d92299); top-signoff-2 (19744b0) |
 | Lane size | about 22,000 cells | 22,346 logic cells at `REFILL_SLOTS` 7 | lane synthesis of commit 442382b |
 | Top size | about 16,000 cells of its own | 45,738 cells synthesized, 41,915 without buffers and ties | top synthesis of commit e60effa |
 | Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` on commit 9791b2f; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, commit 6bcb31b) |
@@ -97,9 +97,9 @@ layouts. `make ir-picture` draws the top's drop map from its sign-off run. On la
 hold buffers pass, run one at a time (scan shift was not run on it), the four-state
 simulation passes on the RTL of commit 442382b, and the ordering path
 meets setup at SS by 141.6 ps in one cycle (`make check-order-path`). On top-signoff-2's layouts every own check
-ran one at a time (flat timing and the clock tree after that sign-off run
-had ended), and the IR budget's sum was not run; `make own-checks` as one
-target has not run on them.
+ran one at a time (flat timing, the clock tree and the IR budget's sum
+after that sign-off run had ended); `make own-checks` as one target has
+not run on them.
 
 ## Documents
 
