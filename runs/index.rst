@@ -82,6 +82,8 @@ top-grt-24         c1bdffc*  mkv_top   grt        -71.6      -73.9        +7.3  
 top-route-10       ddd97c6*  mkv_top   ECO        -86.2      -601.4       +5.5       0         0      n/a             n/a
 top-signoff-2      19744b0   mkv_top   sign-off   -68.3      -279.1       -2.8       0         0      9,474.2         n/a
 top-record-2       de08dae   mkv_top   sign-off   -68.3      -279.1       -2.8       n/a       n/a    9,474.2         n/a
+top-crossings-3    105be9d*  mkv_top   sign-off   n/a        n/a          n/a        n/a       n/a    n/a             n/a
+top-crossings-4    105be9d*  mkv_top   sign-off   n/a        n/a          n/a        n/a       n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core

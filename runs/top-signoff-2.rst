@@ -65,3 +65,17 @@ budget's sum passed: 0.506% in the lane and 1.734% in the top on VDD
 (2.241%), 0.501% and 1.858% on VSS (2.359%), against 2.5%. The drop map
 of this run is ``runs/mkv_top-ir.png`` (``make ir-picture``), worst in
 u_lane1 at (44.2, 52.4) um.
+
+Scan inputs in the functional mode (top-crossings-3 and -4)
+-----------------------------------------------------------
+
+The 16 unlisted crossings run from the clk scan inputs into the lanes'
+``scan_in[3:0]``, which the functional constraints take off setup, so
+the check takes those ports as asynchronous in that mode. The top's
+configuration now lists them as an ``other`` crossing in the functional
+mode, with the proof of ``make check-scan-in-func`` as its reason (that
+check passed on these layouts). ``--only crossings`` on the same layouts
+then failed only on the pending row that no longer failed
+(top-crossings-3); with that row removed it passed, 10 of 10
+(top-crossings-4). The check prints such an entry as listed with a
+reason and not verified.

@@ -78,6 +78,15 @@ from = ["lane_ring_rst_n[*]_reg"]
 to = ["u_lane*.ring_rst_n"]
 reason = "lane_ring_rst_n is a register on ring_clk. In each lane ring_rst_n is a synchronous reset of ring_clk registers and reaches clk only through the two-stage mkv_sync u_ring.u_reset.u_ring_rst_sync, which the lane's crossings check passes as synchroniser/ring_rst_n. The resets run of the bench (+test=resets) covers it in all four lanes."
 
+# The functional constraints take the setup check off the clk scan inputs into the lanes' scan_in[3:0], so the
+# crossings check takes those ports as asynchronous there
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "In the functional mode scan_en is held at 0, and a value at a lane's scan_in[3:0] reaches only SI pins of flip-flops whose next state then ignores SI, and each lane's scan_en pin follows the top's scan_en port: scripts/scan_in_func.tcl proves both on the final netlists (make check-scan-in-func). The shift mode times the same pins on clk against its own budget."
+
 # A tie cell drives rfq_slot[3] in the lane, and the lane view gives a tied pin no arc, so the top takes it as asynchronous
 [[crossing]]
 scheme = "static"
