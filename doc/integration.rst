@@ -26,10 +26,12 @@ the south and north edges.
 =====================  ==================================  =====  =====  =================================
 Interface              Pins in order                       Edge   Layer  Stretch of the edge
 =====================  ==================================  =====  =====  =================================
-requests (388)         ``req0_valid``, ``req0_ready``,     west   M6     45.0 to 165.6 um, centred on
-                       ``req0_data``, then ``req1_*``                    the die's mid-height
-results (388)          ``res0_valid``, ``res0_ready``,     east   M6     45.0 to 165.6 um
-                       ``res0_data``, then ``res1_*``
+requests (388)         ``req0_data``, ``req0_valid``,      west   M6     45.0 to 165.6 um, centred on
+                       ``req0_ready``, ``req1_ready``,                   the die's mid-height
+                       ``req1_valid``, ``req1_data``
+results (388)          ``res0_data``, ``res0_valid``,      east   M6     45.0 to 165.6 um
+                       ``res0_ready``, ``res1_ready``,
+                       ``res1_valid``, ``res1_data``
 updates (269)          ``upd_valid``, ``upd_ready``,       south  M7     the column (93.8 to 206.656 um),
                        ``upd_done``, ``upd_index``,                      134 pins west of the clock and
                        ``upd_data``                                      135 east of it
@@ -46,7 +48,20 @@ ring and scan (70)     ``ring_clk``, ``ring_rst_n``,       north  M7     the col
 The request and result stretches are the figures that the floorplan step
 reports at this outline. It centres each one on the middle of the die and
 widens it until it holds four free M6 tracks for every pin, because pins
-spread over the whole edge crowded M6 over the banks.
+spread over the whole edge crowded M6 over the banks. The valid and ready
+pins of each port stand at the middle of its stretch, level with the rows
+between the banks, since ``res0_ready`` fans out to all 192 result data
+registers of its port.
+
+No row stands over a lane or a bank, so the wire from a request or result
+pin to its port buffer crosses a lane and, outside the middle band, a
+bank: at least 121 um, driven by the outside driver alone. With the
+BUFx2_ASAP7_75t_R that the budgets assume (below), the top's sign-off run
+on its present layout (top-signoff-2) found these nets up to 72.5 fF
+after routing, 420 pins over the 320 ps slew limit at SS, and setup
+missed by up to 68.3 ps at SS on 14 request data registers. The block
+does not meet its request and result budgets with that driver yet; this
+is an open item of the sign-off (see the README).
 
 Lane pins
 ~~~~~~~~~
