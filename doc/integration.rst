@@ -59,7 +59,8 @@ bank: at least 121 um, driven by the outside driver alone. With the
 BUFx2_ASAP7_75t_R that the budgets assume (below), the top's sign-off run
 on its present layout (top-signoff-2) found these nets up to 72.5 fF
 after routing, 420 pins over the 320 ps slew limit at SS, and setup
-missed by up to 68.3 ps at SS on 14 request data registers. The block
+missed by up to 68.3 ps at SS on 14 endpoints, the worst five of them
+request data registers. The block
 does not meet its request and result budgets with that driver yet; this
 is an open item of the sign-off (see the README).
 

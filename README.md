@@ -34,7 +34,8 @@ minutes, and its ECO now routes every signal net again once it has
 changed more than 300 cells (commit 2389daa), which ended clean where the
 incremental route of top-route-8 had stopped (top-route-10). The top's
 sign-off on that layout (top-signoff-2) gives SIGNOFF FAIL: setup
--68.3 ps at SS on 14 endpoints behind request data port nets, and 420
+-68.3 ps at SS on 14 endpoints, the worst five behind request data port
+nets, and 420
 pins over the slew limit on the request and result port nets, which
 cross a lane and a bank with no row for a buffer; hold -2.8 ps at FF on
 125 endpoints from the update inputs into bank 0; static drop 1.73% and
@@ -63,7 +64,7 @@ measured figure, with the run and the commit that made it;
 | Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-10, bench (6d92299) |
 | Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-10, bench (6d92299) |
 | Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-10, bench (6d92299) |
-| Setup at SS, 1.125 GHz | no negative slack | lane +1.0 ps; top -68.3 ps on 14 endpoints (TNS -279.1 ps), all on request data port nets; flat -56.0 ps (TNS -193.2 ps), -11.9 ps across the lanes | lane-signoff-10 (6d92299); top-signoff-2 (19744b0, layouts of top-route-10); own check on top-signoff-2's layouts |
+| Setup at SS, 1.125 GHz | no negative slack | lane +1.0 ps; top -68.3 ps on 14 endpoints (TNS -279.1 ps), the worst five behind request data port nets; flat -56.0 ps (TNS -193.2 ps), -11.9 ps across the lanes | lane-signoff-10 (6d92299); top-signoff-2 (19744b0, layouts of top-route-10); own check on top-signoff-2's layouts |
 | Hold at SS and FF | no negative slack | lane +8.4 ps at FF; top -2.8 ps at FF on 125 endpoints (upd_data into bank 0's write data); flat +11.9 ps at SS, -1.8 ps at FF (TNS -38.9 ps), +20.4 ps across the lanes | lane-signoff-10 (6d92299); top-signoff-2; own check on top-signoff-2's layouts |
 | Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup met, shift hold +7.5 ps; top: ring_clk met, shift hold -2.8 ps at FF; flat shift hold +19.6 ps at SS, +9.5 ps at FF | lane-signoff-7 (f5aad78); top-signoff-2; own check on top-signoff-2's layouts |
 | Lane utilization | at least 56% | 62.10% of the core less its macros | own check on lane-route-12 (6d92299's flow) |
