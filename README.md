@@ -78,7 +78,7 @@ measured figure, with the run and the commit that made it;
 | Hold buffers | under 10% of cell area | lane 1.74%; top 2.57% | own check on the layouts of lane-route-12 and top-signoff-2 |
 | Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 1.73% on VDD and 1.86% on VSS (misses); sum 2.24% and 2.36% (own check passes); map in `runs/mkv_top-ir.png` | lane-signoff-10 (6d92299); top-signoff-2 (19744b0) |
 | Lane size | about 22,000 cells | 22,346 logic cells at `REFILL_SLOTS` 7 | lane synthesis of commit 442382b |
-| Top size | about 16,000 cells of its own | 45,738 cells synthesized, 41,915 without buffers and ties | top synthesis of commit e60effa |
+| Top size | about 16,000 cells of its own | 45,730 cells synthesized | top-signoff-2 (19744b0); 41,915 without buffers and ties at the synthesis of commit e60effa |
 | Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` on commit 9791b2f; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, commit 6bcb31b) |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-7 (f5aad78); signoff `--only coverage` on commit e60effa's files |
 | Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top with its lanes: 31 chains, 0 wrong, 0 unknown | own checks on lane-route-9's (bbb6278) netlist and on top-signoff-2's netlists |
