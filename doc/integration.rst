@@ -19,25 +19,26 @@ Pins
 Every top pin is 0.320 um deep, and every lane pin 0.240 um deep. Pins
 keep a free track between each other, and a top pin also keeps a free
 track between itself and any power strap of its layer, since the M6 and M7
-straps run to the die's edge. Within a group the pins follow the port order, bit 0 first,
+straps run to the die's edge, and the request and result pins also keep
+clear of the M6 straps over the lanes' edges and middles. Within a group the pins follow the port order, bit 0 first,
 from south to north on the west and east edges and from west to east on
 the south and north edges.
 
 =====================  ==================================  =====  =====  =================================
 Interface              Pins in order                       Edge   Layer  Stretch of the edge
 =====================  ==================================  =====  =====  =================================
-requests (388)         ``req0_data``, ``req0_valid``,      west   M6     45.0 to 165.6 um, centred on
+requests (388)         ``req0_data``, ``req0_valid``,      west   M6     47.5 to 171.7 um, centred on
                        ``req0_ready``, ``req1_ready``,                   the die's mid-height
                        ``req1_valid``, ``req1_data``
-results (388)          ``res0_data``, ``res0_valid``,      east   M6     45.0 to 165.6 um
+results (388)          ``res0_data``, ``res0_valid``,      east   M6     47.5 to 171.7 um
                        ``res0_ready``, ``res1_ready``,
                        ``res1_valid``, ``res1_data``
-updates (269)          ``upd_valid``, ``upd_ready``,       south  M7     the column (93.8 to 206.656 um),
+updates (269)          ``upd_valid``, ``upd_ready``,       south  M7     the logic strip (123.6 to 186.4 um),
                        ``upd_done``, ``upd_index``,                      134 pins west of the clock and
                        ``upd_data``                                      135 east of it
 clock and reset (2)    ``clk``, ``rst_n``                  south  M7     the two ends of a 3 um stretch
-                                                                         centred on x = 150.228 um
-ring and scan (70)     ``ring_clk``, ``ring_rst_n``,       north  M7     the column (93.8 to 206.656 um)
+                                                                         centred on x = 154.98 um
+ring and scan (70)     ``ring_clk``, ``ring_rst_n``,       north  M7     the logic strip (123.6 to 186.4 um)
                        ``ring_in``, ``ring_shift``,
                        ``ring_update``, ``ring_out``,
                        ``scan_en``, ``test_mode``,
@@ -53,16 +54,15 @@ pins of each port stand at the middle of its stretch, level with the rows
 between the banks, since ``res0_ready`` fans out to all 192 result data
 registers of its port.
 
-No row stands over a lane or a bank, so the wire from a request or result
-pin to its port buffer crosses a lane and, outside the middle band, a
-bank: at least 121 um, driven by the outside driver alone. With the
-BUFx2_ASAP7_75t_R that the budgets assume (below), the top's sign-off run
-on its present layout (top-signoff-2) found these nets up to 72.5 fF
-after routing, 420 pins over the 320 ps slew limit at SS, and setup
-missed by up to 68.3 ps at SS on 14 endpoints, the worst five of them
-request data registers. The block
-does not meet its request and result budgets with that driver yet; this
-is an open item of the sign-off (see the README).
+No row stands over a lane or a bank. Each request and result port buffer
+therefore stands in the channel between the lanes, within about 35 um of
+its edge, and the buffers of the pins farthest from the channel stand
+nearest the edge. The wire that the outside driver drives runs from the
+pin to the channel, at most about 62 um, and the port buffer drives the
+wire over the lane. Before this, the port buffers stood beside their
+loads in the column, the outside driver drove up to 72.5 fF over a lane
+and a bank, and the top's sign-off (top-signoff-2) found 420 pins over
+the 320 ps slew limit at SS and setup missed by up to 68.3 ps.
 
 Lane pins
 ~~~~~~~~~
@@ -152,14 +152,18 @@ Power
 wide, 1 um apart within each pair and at a 6 um pitch, and M5 to M7 take
 the supply down to the top's rails, the banks and the lanes. Each lane's
 power pins are its M5 straps (0.120 um wide, in pairs at a 2.976 um pitch
-over the whole lane), which the top joins from M6.
+over the whole lane), which the top joins from M6. A pair of M6 straps,
+one of each supply, runs over each lane at its north edge, its south edge
+and its middle, where the sign-off's drop analysis takes the lane's
+current in.
 
 The block is fed at points on M9 under a bump array of a 40 um pitch for
 each supply, with 16 um pads. The ``VDD`` bumps are centred at (20 + 40i,
 20 + 40j) um and the ``VSS`` bumps are offset by half a pitch both ways, so
-at this outline there are 40 ``VDD`` bumps with 100 feed points and 35
-``VSS`` bumps with 95. Each pad feeds the two or three M9 straps of its
-supply under it. The pitch and the pad are set in the top's flow settings
+at this outline there are 40 ``VDD`` bumps and 35 ``VSS`` bumps. Each pad
+feeds the two or three M9 straps of its supply under it over its whole
+height, as points a strap's width apart, 840 feed points for ``VDD`` and
+760 for ``VSS``. The pitch and the pad are set in the top's flow settings
 (``bump_pitch`` and ``bump_pad`` in ``flow/mkv_top/setup.tcl``), the power
 grid stage writes the feed points, and ``make signoff`` fails unless the
 copy in the top's sign-off configuration equals them. The requirements

@@ -1020,7 +1020,8 @@ power on an M8 and M9 mesh, joined to the lanes' M5 straps and to its own
 rails through M6 and M7. The top is fed at discrete points on M9, which
 stand for the chip's bumps in the IR analysis. Bumps of each supply stand
 on a 40 um square grid, those of VSS offset by half a pitch both ways, and
-each 16 um pad feeds every M9 strap of its supply under it. The
+each 16 um pad feeds every M9 strap of its supply under it over the pad's
+whole height, as feed points a strap's width apart. The
 requirements give no bump pitch. 40 um is the pitch assumed for the
 chip's bump array over this block, and you must confirm it, because the
 top's share of the static drop rests on it. The M8 and M9 straps are 2 um
@@ -1028,18 +1029,26 @@ wide, the layers' greatest width, at a 6 um pitch, so each pad covers two
 or three straps of its supply. At a 50 um pitch with 1.6 um straps every
 10 um, each pad fed one strap, and the top's drop was 3.26% on VDD and
 3.70% on VSS (run top-signoff-1), most of it in the M8 and M9 mesh
-around the feed points.
+around the feed points. With one feed point at each bump's centre, the
+grid below gave 1.73% on VDD and 1.86% on VSS (top-signoff-2), and with
+the feed points over the pads' height the same layout gave 1.54% on VDD
+and under 1.4% on VSS (top-ir-2).
 
-The sign-off joins each lane's supply pins in one node and takes the
-lane's current in at the pin shapes of its abstract, most of them the ends
-of its M5 straps on its north and south edges. Each lane edge therefore
-needs an M6 strap of each supply wholly inside the lane, since a strap
-that overhangs the edge loses its vias to the lane and the current then
-runs along the lane's M5 pins to the next strap. M6 straps of 0.288 um at
-a 5.44 um pitch meet this for all four lanes, and M7 straps of 0.288 um at
-5.4 um carry the current from M6 up to M8. On the placed top this grid
-was estimated at 1.18% on VDD and 1.34% on VSS, against 1.91% and 1.82%
-with M6 at 5.4 um (run top-ir-1). The IR check reads the feed points from the top's
+The sign-off takes each lane's current in at the centres of the pin
+shapes of its abstract. Each M5 strap of the lane has three: the strap
+itself, centred at mid height, and a short shape at each end, on the
+lane's north and south edges. With only the grid's M6 straps over the
+lane, that current ran up to 5 um along the M5 straps to the nearest
+via, and with the resistance of M5 set to zero the top's drop on
+top-signoff-2's layout fell from 1.54% to 0.55% (top-ir-2). Each lane
+therefore gets a pair of M6 straps, one of each supply, over each of
+these three lines, 0.05 um inside its edges and about the middle, from a
+macro grid of the lane. With the lanes' current alone, this grid gave
+0.89% on VDD against 1.54% without the pairs (top-ir-3). The other M6
+straps, 0.288 um at a 5.44 um pitch, join the lanes' M5 straps in
+between, and M7 straps of 0.288 um at 5.4 um carry the current from M6 up
+to M8. A strap of each supply lies wholly inside every lane edge, since a
+strap that overhangs the edge loses its vias to the lane (run top-ir-1). The IR check reads the feed points from the top's
 sign-off configuration, and ``make signoff`` stops unless they equal
 those that the power grid stage writes (``scripts/power_sources.py``).
 
@@ -1089,7 +1098,13 @@ four times the minimum spacing on M6 and M7, and the minimum width at
 double spacing on M4 and M5. The top's free registers and every clock gate
 get trees of their own from the branch buffer, built by the tree builder
 with leaf clusters of at most 12 sinks within 25 um, and each SRAM clock
-pin hangs on the nearest leaf of the free registers' tree. The shift is
+pin hangs on the nearest leaf of the free registers' tree. The tree
+builder keeps those clusters on the free registers' tree, but left leaves
+of up to 24 sinks on the gated trees, and at TT the clock pins behind
+those of 18 to 24 sinks saw up to 78.8 ps of slew against 60 ps
+(top-signoff-2). Each leaf of more than 16 sinks is therefore split in
+two, with a second buffer of its master driving the half of its sinks on
+one side of their wider spread. The shift is
 chosen from the lane's clock figures of its final, extracted layout, so
 that the top's registers arrive with the lanes' registers at both corners.
 

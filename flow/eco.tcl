@@ -105,6 +105,7 @@ repair_drivers
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
 
 # Repair hold with a delay cell in front of a pin of each path within the hold margin, at the fast corner
+# A level may set a wider margin for the ECO alone (eco_hold_margin).
 # The first ECO repaired to half the margin, and sign-off then found 1.7 ps of hold missing on the lane. The cell
 # goes in front of the pin nearest the endpoint that has the setup slack to take it: at a register file's read
 # address, a delay cell on the pin itself cost 18.9 ps of setup, since the long path to it ends there too.
@@ -129,12 +130,15 @@ proc hold_fix_pin {names room} {
   }
   return ""
 }
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 set hold_fixes 0
 set fast_scene [sta::find_scene [string tolower $fast_corner]]
 for {set round 1} {$round <= 4} {incr round} {
   set ends {}
   set blocked 0
-  set paths [lmap path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set paths [lmap path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
     path_input_pins $path
   }]
   foreach names $paths {

@@ -17,7 +17,7 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 RTL_LIST ?= $(if $(wildcard rtl/files.txt),rtl/files.txt,$(FLOW_BUILD)/flow/skeleton_files.txt)
 RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-abstract lane-stitch lane-tree lane-clock lane-grt
+.PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-stitch lane-tree lane-clock lane-grt
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco
 .PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative top-bank-tracks-negative
@@ -60,9 +60,6 @@ lane-place: lane-pdn
 	$(call openroad_stage,mkv_lane,$(LANE_OUT),place.tcl,4_place.odb,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/3_pdn.odb)
 	@cat $(LANE_OUT)/reports/place_summary.txt
 
-lane-abstract: lane-place
-	$(call openroad_stage,mkv_lane,$(LANE_OUT),abstract.tcl,abstract/mkv_lane.lef,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/4_place.odb)
-
 lane-stitch: lane-place
 	$(call openroad_stage,mkv_lane,$(LANE_OUT),stitch.tcl,4_1_stitch.odb,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/4_place.odb)
 	@cat $(LANE_OUT)/reports/stitch_summary.txt
@@ -99,28 +96,28 @@ lane-views: lane-final
 lane-check: lane-place
 	env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
-# Top, with the lane as a black box in synthesis and as its abstract from the floorplan on
+# Top, with the lane as a black box in synthesis and as its routed views from scan insertion on
 top-synth: $(RTL_LIST)
 	@$(STAGE) $(TOP_OUT)/.1_synth.stamp $(TOP_OUT)/logs/1_synth.log $(TOP_OUT)/1_synth.v \
 	  flow/synth.tcl flow/platform.tcl flow/mkv_top/setup.tcl $(RTL_LIST) $(RTL_FILES) -- \
 	  env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) FLOW_FILES=$(RTL_LIST) $(YOSYS) -q -c flow/synth.tcl
 	@grep -m1 -E ' cells$$' $(TOP_OUT)/reports/synth_stat.txt
 
-top-scan: top-synth lane-abstract
-	$(call openroad_stage,mkv_top,$(TOP_OUT),scan.tcl,1_scan.v,$(TOP_OUT)/1_synth.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
+top-scan: top-synth lane-views
+	$(call openroad_stage,mkv_top,$(TOP_OUT),scan.tcl,1_scan.v,$(TOP_OUT)/1_synth.v $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-floorplan: top-scan
-	$(call openroad_stage,mkv_top,$(TOP_OUT),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl flow/macro_tracks.tcl $(TOP_OUT)/1_scan.v $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl flow/macro_tracks.tcl $(TOP_OUT)/1_scan.v $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-pdn: top-floorplan
-	$(call openroad_stage,mkv_top,$(TOP_OUT),pdn.tcl,3_pdn.odb,flow/mkv_top/pdn.tcl $(TOP_OUT)/2_floorplan.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),pdn.tcl,3_pdn.odb,flow/mkv_top/pdn.tcl $(TOP_OUT)/2_floorplan.odb $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-place: top-pdn
-	$(call openroad_stage,mkv_top,$(TOP_OUT),place.tcl,4_place.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/3_pdn.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),place.tcl,4_place.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/3_pdn.odb $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 	@cat $(TOP_OUT)/reports/place_summary.txt
 
 top-stitch: top-place
-	$(call openroad_stage,mkv_top,$(TOP_OUT),stitch.tcl,4_1_stitch.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_place.odb $(LANE_OUT)/abstract/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/abstract)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),stitch.tcl,4_1_stitch.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_place.odb $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-tree: top-stitch lane-views
 	$(call openroad_stage,mkv_top,$(TOP_OUT),tree.tcl,4_2_tree.odb,flow/ndr.tcl flow/htree.tcl flow/mkv_top/clock.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_1_stitch.odb $(LANE_OUT)/views/mkv_lane_FF.lib $(LANE_OUT)/reports/final_summary.txt,FLOW_BLOCK_DIR=$(LANE_OUT)/views)

@@ -184,6 +184,56 @@ proc split_far_sinks {top limit master_name} {
   return $count
 }
 
+# Split each leaf of more than a limit of sinks between two buffers of its master
+# The tree builder keeps its sink clusters on the free registers' tree, but left leaves of up to 24 sinks on the
+# gated trees, and the far sinks of those with 18 to 24 saw up to 79 ps of slew at the typical corner against 60.
+# The sinks are cut at the median of their wider spread, and each buffer moves to the centre of its half.
+proc split_crowded_leaves {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [drives_only_buffers $net]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set clone [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
+    set output [clock_net_create [$net getName]_split]
+    [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+    [$clone findITerm Y] connect $output
+    foreach sink [lrange $sinks $half end] {
+      [lindex $sink 0] connect $output
+    }
+    foreach inst [list $leaf $clone] part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      set box [$inst getBBox]
+      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    incr count
+  }
+  return $count
+}
+
 # Measure the late arrival at the slow corner and the early one at the fast corner
 proc arrival_range {pins} {
   set figures {}

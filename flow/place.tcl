@@ -26,6 +26,73 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_slack global_place $slow_corner
 
+# Move the port buffers of the chosen edges to the nearest free row spots
+# The global placer puts a port's buffer beside the logic that it serves. On the top's west and east edges that
+# lies beyond a lane, so the budget's driver drove the whole wire over the lane, up to 72 fF with 819 ps of slew at
+# SS (top-signoff-2). Each buffer goes instead to the row spot nearest its pin, one each port_buffer_step um along
+# a row from the edge, and legalization then finds it a site there. The pins farthest from a row take the spots
+# nearest the edge. Packed two cell widths apart, the buffers filled about 10 um at each end of the channel, and
+# global routing overflowed there by up to 20 tracks a gcell (top-grt-25).
+if {[info exists port_buffer_edges]} {
+  set die [$block getDieArea]
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[[$buffer getMaster] getName] ne $port_buffer} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+      set edge west
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set edge east
+    } else {
+      continue
+    }
+    if {$edge ni $port_buffer_edges} {
+      continue
+    }
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set nearest [tcl::mathfunc::min {*}[lmap row $rows {
+      lassign $row x0 y0 x1 y1
+      expr {abs(min(max($x, $x0), $x1) - $x) + abs(min(max($y, $y0), $y1) - $y)}
+    }]]
+    lappend buffers [list $nearest $buffer $edge $x $y]
+  }
+
+  # Place the buffers of the pins farthest from a row first
+  set step [expr {round($port_buffer_step * [$block getDbUnitsPerMicron])}]
+  set filled {}
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    lassign $entry nearest buffer edge x y
+    set width [[$buffer getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      set used [expr {[dict exists $filled $edge,$y0] ? [dict get $filled $edge,$y0] : 0}]
+      set spot_x [expr {$edge eq "west" ? $x0 + $used : $x1 - $used - $width}]
+      set distance [expr {abs($spot_x - $x) + abs(($y0 + $y1) / 2 - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $spot_x $y0 $edge,$y0 $used]
+      }
+    }
+    lassign $best distance spot_x spot_y key used
+    dict set filled $key [expr {$used + $step}]
+    $buffer setLocation $spot_x $spot_y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Moved [llength $buffers] port buffers on the [join $port_buffer_edges { and }] edges to the rows nearest their pins"
+}
+
 # Repair slew, capacitance and fanout, then legalize
 repair_drivers
 legalize $out/reports/place_moves.txt
@@ -50,9 +117,8 @@ write_stage 4_place.odb
 # Hold the placed level to the flow's checks
 set faults {}
 set count [unconstrained_endpoints $out/reports/place_unconstrained.txt]
-# Scan outputs carry nothing before the chains are stitched after placement, and the top's outputs of the lanes'
-# chains pass through the lane's placed abstract, which is written before the lane's own stitching. They are
-# counted apart and left to the later stages, which read the lane's routed views.
+# Scan outputs carry nothing before the chains are stitched after placement. They are counted apart and left to
+# the later stages.
 set file [open $out/reports/place_unconstrained.txt]
 set scan_outputs [llength [regexp -all -inline -line {^\s*scan_out\[[0-9]+\]\s*$} [read $file]]]
 close $file

@@ -84,6 +84,11 @@ top-signoff-2      19744b0   mkv_top   sign-off   -68.3      -279.1       -2.8  
 top-record-2       de08dae   mkv_top   sign-off   -68.3      -279.1       -2.8       n/a       n/a    9,474.2         n/a
 top-crossings-3    105be9d*  mkv_top   sign-off   n/a        n/a          n/a        n/a       n/a    n/a             n/a
 top-crossings-4    105be9d*  mkv_top   sign-off   n/a        n/a          n/a        n/a       n/a    n/a             n/a
+top-ir-2           19744b0*  mkv_top   IR         n/a        n/a          n/a        n/a       n/a    n/a             n/a
+top-ir-3           1927d29*  mkv_top   IR est.    n/a        n/a          n/a        n/a       n/a    n/a             n/a
+top-grt-25         1927d29*  mkv_top   grt        n/a        n/a          n/a        541       n/a    n/a             49.5%
+top-grt-26         1927d29*  mkv_top   grt        +0.1       0            +1.1       0         n/a    9,450.6         49.7%
+top-grt-27         1927d29*  mkv_top   grt        n/a        n/a          n/a        n/a       n/a    n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -139,3 +144,6 @@ Records
 * ``lane-route-12.rst``: the lane with a wire channel above its replay files (lane-route-12), its SIGNOFF PASS (lane-signoff-9 and -10), and the top's tree on it (top-grt-21)
 * ``top-grt-22.rst``: the route of top-grt-21 (top-route-9), the handshake pins at the middle of each port span (top-grt-22), input port buffers at the nearest rows (top-grt-23), critical nets first in global routing (top-grt-24), and the route and full-reroute ECO of top-grt-22 (top-route-10)
 * ``top-signoff-2.rst``: the top's sign-off run on top-route-10, and the own checks on its layouts
+* ``top-ir-2.rst``: the top's static drop with feed points over the bump pads (top-ir-2), where it builds, and M6 straps over the lanes' current lines (top-ir-3)
+* ``top-grt-25.rst``: port buffers in the channel, the lane master from its views and split clock leaves, with global routing over capacity at the channel's ends
+* ``top-grt-26.rst``: the port buffers spread along the channel (top-grt-26, and top-grt-27 stopped), with the straps over the lanes' lines

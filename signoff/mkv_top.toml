@@ -114,5 +114,5 @@ reason = "status codes stop at 6, so bit 3 of the status field is always 0"
 # The feed points below are written by flow/mkv_top/pdn.tcl (build/mkv_top/power_sources.toml) from the die size,
 # the bump pitch and the M9 straps; copy them here again when any of those changes (make signoff checks it).
 [power]
-sources.VDD = [["M9", 17.040, 20.000], ["M9", 23.040, 20.000], ["M9", 53.040, 20.000], ["M9", 59.040, 20.000], ["M9", 65.040, 20.000], ["M9", 95.040, 20.000], ["M9", 101.040, 20.000], ["M9", 107.040, 20.000], ["M9", 137.040, 20.000], ["M9", 143.040, 20.000], ["M9", 173.040, 20.000], ["M9", 179.040, 20.000], ["M9", 185.040, 20.000], ["M9", 215.040, 20.000], ["M9", 221.040, 20.000], ["M9", 227.040, 20.000], ["M9", 257.040, 20.000], ["M9", 263.040, 20.000], ["M9", 293.040, 20.000], ["M9", 299.040, 20.000], ["M9", 305.040, 20.000], ["M9", 17.040, 60.000], ["M9", 23.040, 60.000], ["M9", 53.040, 60.000], ["M9", 59.040, 60.000], ["M9", 65.040, 60.000], ["M9", 95.040, 60.000], ["M9", 101.040, 60.000], ["M9", 107.040, 60.000], ["M9", 137.040, 60.000], ["M9", 143.040, 60.000], ["M9", 173.040, 60.000], ["M9", 179.040, 60.000], ["M9", 185.040, 60.000], ["M9", 215.040, 60.000], ["M9", 221.040, 60.000], ["M9", 227.040, 60.000], ["M9", 257.040, 60.000], ["M9", 263.040, 60.000], ["M9", 293.040, 60.000], ["M9", 299.040, 60.000], ["M9", 305.040, 60.000], ["M9", 17.040, 100.000], ["M9", 23.040, 100.000], ["M9", 53.040, 100.000], ["M9", 59.040, 100.000], ["M9", 65.040, 100.000], ["M9", 95.040, 100.000], ["M9", 101.040, 100.000], ["M9", 107.040, 100.000], ["M9", 137.040, 100.000], ["M9", 143.040, 100.000], ["M9", 173.040, 100.000], ["M9", 179.040, 100.000], ["M9", 185.040, 100.000], ["M9", 215.040, 100.000], ["M9", 221.040, 100.000], ["M9", 227.040, 100.000], ["M9", 257.040, 100.000], ["M9", 263.040, 100.000], ["M9", 293.040, 100.000], ["M9", 299.040, 100.000], ["M9", 305.040, 100.000], ["M9", 17.040, 140.000], ["M9", 23.040, 140.000], ["M9", 53.040, 140.000], ["M9", 59.040, 140.000], ["M9", 65.040, 140.000], ["M9", 95.040, 140.000], ["M9", 101.040, 140.000], ["M9", 107.040, 140.000], ["M9", 137.040, 140.000], ["M9", 143.040, 140.000], ["M9", 173.040, 140.000], ["M9", 179.040, 140.000], ["M9", 185.040, 140.000], ["M9", 215.040, 140.000], ["M9", 221.040, 140.000], ["M9", 227.040, 140.000], ["M9", 257.040, 140.000], ["M9", 263.040, 140.000], ["M9", 293.040, 140.000], ["M9", 299.040, 140.000], ["M9", 305.040, 140.000], ["M9", 17.040, 180.000], ["M9", 23.040, 180.000], ["M9", 53.040, 180.000], ["M9", 59.040, 180.000], ["M9", 65.040, 180.000], ["M9", 95.040, 180.000], ["M9", 101.040, 180.000], ["M9", 107.040, 180.000], ["M9", 137.040, 180.000], ["M9", 143.040, 180.000], ["M9", 173.040, 180.000], ["M9", 179.040, 180.000], ["M9", 185.040, 180.000], ["M9", 215.040, 180.000], ["M9", 221.040, 180.000], ["M9", 227.040, 180.000], ["M9", 257.040, 180.000], ["M9", 263.040, 180.000], ["M9", 293.040, 180.000], ["M9", 299.040, 180.000], ["M9", 305.040, 180.000]]
-sources.VSS = [["M9", 32.040, 40.000], ["M9", 38.040, 40.000], ["M9", 44.040, 40.000], ["M9", 74.040, 40.000], ["M9", 80.040, 40.000], ["M9", 86.040, 40.000], ["M9", 116.040, 40.000], ["M9", 122.040, 40.000], ["M9", 152.040, 40.000], ["M9", 158.040, 40.000], ["M9", 164.040, 40.000], ["M9", 194.040, 40.000], ["M9", 200.040, 40.000], ["M9", 206.040, 40.000], ["M9", 236.040, 40.000], ["M9", 242.040, 40.000], ["M9", 272.040, 40.000], ["M9", 278.040, 40.000], ["M9", 284.040, 40.000], ["M9", 32.040, 80.000], ["M9", 38.040, 80.000], ["M9", 44.040, 80.000], ["M9", 74.040, 80.000], ["M9", 80.040, 80.000], ["M9", 86.040, 80.000], ["M9", 116.040, 80.000], ["M9", 122.040, 80.000], ["M9", 152.040, 80.000], ["M9", 158.040, 80.000], ["M9", 164.040, 80.000], ["M9", 194.040, 80.000], ["M9", 200.040, 80.000], ["M9", 206.040, 80.000], ["M9", 236.040, 80.000], ["M9", 242.040, 80.000], ["M9", 272.040, 80.000], ["M9", 278.040, 80.000], ["M9", 284.040, 80.000], ["M9", 32.040, 120.000], ["M9", 38.040, 120.000], ["M9", 44.040, 120.000], ["M9", 74.040, 120.000], ["M9", 80.040, 120.000], ["M9", 86.040, 120.000], ["M9", 116.040, 120.000], ["M9", 122.040, 120.000], ["M9", 152.040, 120.000], ["M9", 158.040, 120.000], ["M9", 164.040, 120.000], ["M9", 194.040, 120.000], ["M9", 200.040, 120.000], ["M9", 206.040, 120.000], ["M9", 236.040, 120.000], ["M9", 242.040, 120.000], ["M9", 272.040, 120.000], ["M9", 278.040, 120.000], ["M9", 284.040, 120.000], ["M9", 32.040, 160.000], ["M9", 38.040, 160.000], ["M9", 44.040, 160.000], ["M9", 74.040, 160.000], ["M9", 80.040, 160.000], ["M9", 86.040, 160.000], ["M9", 116.040, 160.000], ["M9", 122.040, 160.000], ["M9", 152.040, 160.000], ["M9", 158.040, 160.000], ["M9", 164.040, 160.000], ["M9", 194.040, 160.000], ["M9", 200.040, 160.000], ["M9", 206.040, 160.000], ["M9", 236.040, 160.000], ["M9", 242.040, 160.000], ["M9", 272.040, 160.000], ["M9", 278.040, 160.000], ["M9", 284.040, 160.000], ["M9", 32.040, 200.000], ["M9", 38.040, 200.000], ["M9", 44.040, 200.000], ["M9", 74.040, 200.000], ["M9", 80.040, 200.000], ["M9", 86.040, 200.000], ["M9", 116.040, 200.000], ["M9", 122.040, 200.000], ["M9", 152.040, 200.000], ["M9", 158.040, 200.000], ["M9", 164.040, 200.000], ["M9", 194.040, 200.000], ["M9", 200.040, 200.000], ["M9", 206.040, 200.000], ["M9", 236.040, 200.000], ["M9", 242.040, 200.000], ["M9", 272.040, 200.000], ["M9", 278.040, 200.000], ["M9", 284.040, 200.000]]
+sources.VDD = [["M9", 17.040, 13.000], ["M9", 17.040, 15.000], ["M9", 17.040, 17.000], ["M9", 17.040, 19.000], ["M9", 17.040, 21.000], ["M9", 17.040, 23.000], ["M9", 17.040, 25.000], ["M9", 17.040, 27.000], ["M9", 23.040, 13.000], ["M9", 23.040, 15.000], ["M9", 23.040, 17.000], ["M9", 23.040, 19.000], ["M9", 23.040, 21.000], ["M9", 23.040, 23.000], ["M9", 23.040, 25.000], ["M9", 23.040, 27.000], ["M9", 53.040, 13.000], ["M9", 53.040, 15.000], ["M9", 53.040, 17.000], ["M9", 53.040, 19.000], ["M9", 53.040, 21.000], ["M9", 53.040, 23.000], ["M9", 53.040, 25.000], ["M9", 53.040, 27.000], ["M9", 59.040, 13.000], ["M9", 59.040, 15.000], ["M9", 59.040, 17.000], ["M9", 59.040, 19.000], ["M9", 59.040, 21.000], ["M9", 59.040, 23.000], ["M9", 59.040, 25.000], ["M9", 59.040, 27.000], ["M9", 65.040, 13.000], ["M9", 65.040, 15.000], ["M9", 65.040, 17.000], ["M9", 65.040, 19.000], ["M9", 65.040, 21.000], ["M9", 65.040, 23.000], ["M9", 65.040, 25.000], ["M9", 65.040, 27.000], ["M9", 95.040, 13.000], ["M9", 95.040, 15.000], ["M9", 95.040, 17.000], ["M9", 95.040, 19.000], ["M9", 95.040, 21.000], ["M9", 95.040, 23.000], ["M9", 95.040, 25.000], ["M9", 95.040, 27.000], ["M9", 101.040, 13.000], ["M9", 101.040, 15.000], ["M9", 101.040, 17.000], ["M9", 101.040, 19.000], ["M9", 101.040, 21.000], ["M9", 101.040, 23.000], ["M9", 101.040, 25.000], ["M9", 101.040, 27.000], ["M9", 107.040, 13.000], ["M9", 107.040, 15.000], ["M9", 107.040, 17.000], ["M9", 107.040, 19.000], ["M9", 107.040, 21.000], ["M9", 107.040, 23.000], ["M9", 107.040, 25.000], ["M9", 107.040, 27.000], ["M9", 137.040, 13.000], ["M9", 137.040, 15.000], ["M9", 137.040, 17.000], ["M9", 137.040, 19.000], ["M9", 137.040, 21.000], ["M9", 137.040, 23.000], ["M9", 137.040, 25.000], ["M9", 137.040, 27.000], ["M9", 143.040, 13.000], ["M9", 143.040, 15.000], ["M9", 143.040, 17.000], ["M9", 143.040, 19.000], ["M9", 143.040, 21.000], ["M9", 143.040, 23.000], ["M9", 143.040, 25.000], ["M9", 143.040, 27.000], ["M9", 173.040, 13.000], ["M9", 173.040, 15.000], ["M9", 173.040, 17.000], ["M9", 173.040, 19.000], ["M9", 173.040, 21.000], ["M9", 173.040, 23.000], ["M9", 173.040, 25.000], ["M9", 173.040, 27.000], ["M9", 179.040, 13.000], ["M9", 179.040, 15.000], ["M9", 179.040, 17.000], ["M9", 179.040, 19.000], ["M9", 179.040, 21.000], ["M9", 179.040, 23.000], ["M9", 179.040, 25.000], ["M9", 179.040, 27.000], ["M9", 185.040, 13.000], ["M9", 185.040, 15.000], ["M9", 185.040, 17.000], ["M9", 185.040, 19.000], ["M9", 185.040, 21.000], ["M9", 185.040, 23.000], ["M9", 185.040, 25.000], ["M9", 185.040, 27.000], ["M9", 215.040, 13.000], ["M9", 215.040, 15.000], ["M9", 215.040, 17.000], ["M9", 215.040, 19.000], ["M9", 215.040, 21.000], ["M9", 215.040, 23.000], ["M9", 215.040, 25.000], ["M9", 215.040, 27.000], ["M9", 221.040, 13.000], ["M9", 221.040, 15.000], ["M9", 221.040, 17.000], ["M9", 221.040, 19.000], ["M9", 221.040, 21.000], ["M9", 221.040, 23.000], ["M9", 221.040, 25.000], ["M9", 221.040, 27.000], ["M9", 227.040, 13.000], ["M9", 227.040, 15.000], ["M9", 227.040, 17.000], ["M9", 227.040, 19.000], ["M9", 227.040, 21.000], ["M9", 227.040, 23.000], ["M9", 227.040, 25.000], ["M9", 227.040, 27.000], ["M9", 257.040, 13.000], ["M9", 257.040, 15.000], ["M9", 257.040, 17.000], ["M9", 257.040, 19.000], ["M9", 257.040, 21.000], ["M9", 257.040, 23.000], ["M9", 257.040, 25.000], ["M9", 257.040, 27.000], ["M9", 263.040, 13.000], ["M9", 263.040, 15.000], ["M9", 263.040, 17.000], ["M9", 263.040, 19.000], ["M9", 263.040, 21.000], ["M9", 263.040, 23.000], ["M9", 263.040, 25.000], ["M9", 263.040, 27.000], ["M9", 293.040, 13.000], ["M9", 293.040, 15.000], ["M9", 293.040, 17.000], ["M9", 293.040, 19.000], ["M9", 293.040, 21.000], ["M9", 293.040, 23.000], ["M9", 293.040, 25.000], ["M9", 293.040, 27.000], ["M9", 299.040, 13.000], ["M9", 299.040, 15.000], ["M9", 299.040, 17.000], ["M9", 299.040, 19.000], ["M9", 299.040, 21.000], ["M9", 299.040, 23.000], ["M9", 299.040, 25.000], ["M9", 299.040, 27.000], ["M9", 305.040, 13.000], ["M9", 305.040, 15.000], ["M9", 305.040, 17.000], ["M9", 305.040, 19.000], ["M9", 305.040, 21.000], ["M9", 305.040, 23.000], ["M9", 305.040, 25.000], ["M9", 305.040, 27.000], ["M9", 17.040, 53.000], ["M9", 17.040, 55.000], ["M9", 17.040, 57.000], ["M9", 17.040, 59.000], ["M9", 17.040, 61.000], ["M9", 17.040, 63.000], ["M9", 17.040, 65.000], ["M9", 17.040, 67.000], ["M9", 23.040, 53.000], ["M9", 23.040, 55.000], ["M9", 23.040, 57.000], ["M9", 23.040, 59.000], ["M9", 23.040, 61.000], ["M9", 23.040, 63.000], ["M9", 23.040, 65.000], ["M9", 23.040, 67.000], ["M9", 53.040, 53.000], ["M9", 53.040, 55.000], ["M9", 53.040, 57.000], ["M9", 53.040, 59.000], ["M9", 53.040, 61.000], ["M9", 53.040, 63.000], ["M9", 53.040, 65.000], ["M9", 53.040, 67.000], ["M9", 59.040, 53.000], ["M9", 59.040, 55.000], ["M9", 59.040, 57.000], ["M9", 59.040, 59.000], ["M9", 59.040, 61.000], ["M9", 59.040, 63.000], ["M9", 59.040, 65.000], ["M9", 59.040, 67.000], ["M9", 65.040, 53.000], ["M9", 65.040, 55.000], ["M9", 65.040, 57.000], ["M9", 65.040, 59.000], ["M9", 65.040, 61.000], ["M9", 65.040, 63.000], ["M9", 65.040, 65.000], ["M9", 65.040, 67.000], ["M9", 95.040, 53.000], ["M9", 95.040, 55.000], ["M9", 95.040, 57.000], ["M9", 95.040, 59.000], ["M9", 95.040, 61.000], ["M9", 95.040, 63.000], ["M9", 95.040, 65.000], ["M9", 95.040, 67.000], ["M9", 101.040, 53.000], ["M9", 101.040, 55.000], ["M9", 101.040, 57.000], ["M9", 101.040, 59.000], ["M9", 101.040, 61.000], ["M9", 101.040, 63.000], ["M9", 101.040, 65.000], ["M9", 101.040, 67.000], ["M9", 107.040, 53.000], ["M9", 107.040, 55.000], ["M9", 107.040, 57.000], ["M9", 107.040, 59.000], ["M9", 107.040, 61.000], ["M9", 107.040, 63.000], ["M9", 107.040, 65.000], ["M9", 107.040, 67.000], ["M9", 137.040, 53.000], ["M9", 137.040, 55.000], ["M9", 137.040, 57.000], ["M9", 137.040, 59.000], ["M9", 137.040, 61.000], ["M9", 137.040, 63.000], ["M9", 137.040, 65.000], ["M9", 137.040, 67.000], ["M9", 143.040, 53.000], ["M9", 143.040, 55.000], ["M9", 143.040, 57.000], ["M9", 143.040, 59.000], ["M9", 143.040, 61.000], ["M9", 143.040, 63.000], ["M9", 143.040, 65.000], ["M9", 143.040, 67.000], ["M9", 173.040, 53.000], ["M9", 173.040, 55.000], ["M9", 173.040, 57.000], ["M9", 173.040, 59.000], ["M9", 173.040, 61.000], ["M9", 173.040, 63.000], ["M9", 173.040, 65.000], ["M9", 173.040, 67.000], ["M9", 179.040, 53.000], ["M9", 179.040, 55.000], ["M9", 179.040, 57.000], ["M9", 179.040, 59.000], ["M9", 179.040, 61.000], ["M9", 179.040, 63.000], ["M9", 179.040, 65.000], ["M9", 179.040, 67.000], ["M9", 185.040, 53.000], ["M9", 185.040, 55.000], ["M9", 185.040, 57.000], ["M9", 185.040, 59.000], ["M9", 185.040, 61.000], ["M9", 185.040, 63.000], ["M9", 185.040, 65.000], ["M9", 185.040, 67.000], ["M9", 215.040, 53.000], ["M9", 215.040, 55.000], ["M9", 215.040, 57.000], ["M9", 215.040, 59.000], ["M9", 215.040, 61.000], ["M9", 215.040, 63.000], ["M9", 215.040, 65.000], ["M9", 215.040, 67.000], ["M9", 221.040, 53.000], ["M9", 221.040, 55.000], ["M9", 221.040, 57.000], ["M9", 221.040, 59.000], ["M9", 221.040, 61.000], ["M9", 221.040, 63.000], ["M9", 221.040, 65.000], ["M9", 221.040, 67.000], ["M9", 227.040, 53.000], ["M9", 227.040, 55.000], ["M9", 227.040, 57.000], ["M9", 227.040, 59.000], ["M9", 227.040, 61.000], ["M9", 227.040, 63.000], ["M9", 227.040, 65.000], ["M9", 227.040, 67.000], ["M9", 257.040, 53.000], ["M9", 257.040, 55.000], ["M9", 257.040, 57.000], ["M9", 257.040, 59.000], ["M9", 257.040, 61.000], ["M9", 257.040, 63.000], ["M9", 257.040, 65.000], ["M9", 257.040, 67.000], ["M9", 263.040, 53.000], ["M9", 263.040, 55.000], ["M9", 263.040, 57.000], ["M9", 263.040, 59.000], ["M9", 263.040, 61.000], ["M9", 263.040, 63.000], ["M9", 263.040, 65.000], ["M9", 263.040, 67.000], ["M9", 293.040, 53.000], ["M9", 293.040, 55.000], ["M9", 293.040, 57.000], ["M9", 293.040, 59.000], ["M9", 293.040, 61.000], ["M9", 293.040, 63.000], ["M9", 293.040, 65.000], ["M9", 293.040, 67.000], ["M9", 299.040, 53.000], ["M9", 299.040, 55.000], ["M9", 299.040, 57.000], ["M9", 299.040, 59.000], ["M9", 299.040, 61.000], ["M9", 299.040, 63.000], ["M9", 299.040, 65.000], ["M9", 299.040, 67.000], ["M9", 305.040, 53.000], ["M9", 305.040, 55.000], ["M9", 305.040, 57.000], ["M9", 305.040, 59.000], ["M9", 305.040, 61.000], ["M9", 305.040, 63.000], ["M9", 305.040, 65.000], ["M9", 305.040, 67.000], ["M9", 17.040, 93.000], ["M9", 17.040, 95.000], ["M9", 17.040, 97.000], ["M9", 17.040, 99.000], ["M9", 17.040, 101.000], ["M9", 17.040, 103.000], ["M9", 17.040, 105.000], ["M9", 17.040, 107.000], ["M9", 23.040, 93.000], ["M9", 23.040, 95.000], ["M9", 23.040, 97.000], ["M9", 23.040, 99.000], ["M9", 23.040, 101.000], ["M9", 23.040, 103.000], ["M9", 23.040, 105.000], ["M9", 23.040, 107.000], ["M9", 53.040, 93.000], ["M9", 53.040, 95.000], ["M9", 53.040, 97.000], ["M9", 53.040, 99.000], ["M9", 53.040, 101.000], ["M9", 53.040, 103.000], ["M9", 53.040, 105.000], ["M9", 53.040, 107.000], ["M9", 59.040, 93.000], ["M9", 59.040, 95.000], ["M9", 59.040, 97.000], ["M9", 59.040, 99.000], ["M9", 59.040, 101.000], ["M9", 59.040, 103.000], ["M9", 59.040, 105.000], ["M9", 59.040, 107.000], ["M9", 65.040, 93.000], ["M9", 65.040, 95.000], ["M9", 65.040, 97.000], ["M9", 65.040, 99.000], ["M9", 65.040, 101.000], ["M9", 65.040, 103.000], ["M9", 65.040, 105.000], ["M9", 65.040, 107.000], ["M9", 95.040, 93.000], ["M9", 95.040, 95.000], ["M9", 95.040, 97.000], ["M9", 95.040, 99.000], ["M9", 95.040, 101.000], ["M9", 95.040, 103.000], ["M9", 95.040, 105.000], ["M9", 95.040, 107.000], ["M9", 101.040, 93.000], ["M9", 101.040, 95.000], ["M9", 101.040, 97.000], ["M9", 101.040, 99.000], ["M9", 101.040, 101.000], ["M9", 101.040, 103.000], ["M9", 101.040, 105.000], ["M9", 101.040, 107.000], ["M9", 107.040, 93.000], ["M9", 107.040, 95.000], ["M9", 107.040, 97.000], ["M9", 107.040, 99.000], ["M9", 107.040, 101.000], ["M9", 107.040, 103.000], ["M9", 107.040, 105.000], ["M9", 107.040, 107.000], ["M9", 137.040, 93.000], ["M9", 137.040, 95.000], ["M9", 137.040, 97.000], ["M9", 137.040, 99.000], ["M9", 137.040, 101.000], ["M9", 137.040, 103.000], ["M9", 137.040, 105.000], ["M9", 137.040, 107.000], ["M9", 143.040, 93.000], ["M9", 143.040, 95.000], ["M9", 143.040, 97.000], ["M9", 143.040, 99.000], ["M9", 143.040, 101.000], ["M9", 143.040, 103.000], ["M9", 143.040, 105.000], ["M9", 143.040, 107.000], ["M9", 173.040, 93.000], ["M9", 173.040, 95.000], ["M9", 173.040, 97.000], ["M9", 173.040, 99.000], ["M9", 173.040, 101.000], ["M9", 173.040, 103.000], ["M9", 173.040, 105.000], ["M9", 173.040, 107.000], ["M9", 179.040, 93.000], ["M9", 179.040, 95.000], ["M9", 179.040, 97.000], ["M9", 179.040, 99.000], ["M9", 179.040, 101.000], ["M9", 179.040, 103.000], ["M9", 179.040, 105.000], ["M9", 179.040, 107.000], ["M9", 185.040, 93.000], ["M9", 185.040, 95.000], ["M9", 185.040, 97.000], ["M9", 185.040, 99.000], ["M9", 185.040, 101.000], ["M9", 185.040, 103.000], ["M9", 185.040, 105.000], ["M9", 185.040, 107.000], ["M9", 215.040, 93.000], ["M9", 215.040, 95.000], ["M9", 215.040, 97.000], ["M9", 215.040, 99.000], ["M9", 215.040, 101.000], ["M9", 215.040, 103.000], ["M9", 215.040, 105.000], ["M9", 215.040, 107.000], ["M9", 221.040, 93.000], ["M9", 221.040, 95.000], ["M9", 221.040, 97.000], ["M9", 221.040, 99.000], ["M9", 221.040, 101.000], ["M9", 221.040, 103.000], ["M9", 221.040, 105.000], ["M9", 221.040, 107.000], ["M9", 227.040, 93.000], ["M9", 227.040, 95.000], ["M9", 227.040, 97.000], ["M9", 227.040, 99.000], ["M9", 227.040, 101.000], ["M9", 227.040, 103.000], ["M9", 227.040, 105.000], ["M9", 227.040, 107.000], ["M9", 257.040, 93.000], ["M9", 257.040, 95.000], ["M9", 257.040, 97.000], ["M9", 257.040, 99.000], ["M9", 257.040, 101.000], ["M9", 257.040, 103.000], ["M9", 257.040, 105.000], ["M9", 257.040, 107.000], ["M9", 263.040, 93.000], ["M9", 263.040, 95.000], ["M9", 263.040, 97.000], ["M9", 263.040, 99.000], ["M9", 263.040, 101.000], ["M9", 263.040, 103.000], ["M9", 263.040, 105.000], ["M9", 263.040, 107.000], ["M9", 293.040, 93.000], ["M9", 293.040, 95.000], ["M9", 293.040, 97.000], ["M9", 293.040, 99.000], ["M9", 293.040, 101.000], ["M9", 293.040, 103.000], ["M9", 293.040, 105.000], ["M9", 293.040, 107.000], ["M9", 299.040, 93.000], ["M9", 299.040, 95.000], ["M9", 299.040, 97.000], ["M9", 299.040, 99.000], ["M9", 299.040, 101.000], ["M9", 299.040, 103.000], ["M9", 299.040, 105.000], ["M9", 299.040, 107.000], ["M9", 305.040, 93.000], ["M9", 305.040, 95.000], ["M9", 305.040, 97.000], ["M9", 305.040, 99.000], ["M9", 305.040, 101.000], ["M9", 305.040, 103.000], ["M9", 305.040, 105.000], ["M9", 305.040, 107.000], ["M9", 17.040, 133.000], ["M9", 17.040, 135.000], ["M9", 17.040, 137.000], ["M9", 17.040, 139.000], ["M9", 17.040, 141.000], ["M9", 17.040, 143.000], ["M9", 17.040, 145.000], ["M9", 17.040, 147.000], ["M9", 23.040, 133.000], ["M9", 23.040, 135.000], ["M9", 23.040, 137.000], ["M9", 23.040, 139.000], ["M9", 23.040, 141.000], ["M9", 23.040, 143.000], ["M9", 23.040, 145.000], ["M9", 23.040, 147.000], ["M9", 53.040, 133.000], ["M9", 53.040, 135.000], ["M9", 53.040, 137.000], ["M9", 53.040, 139.000], ["M9", 53.040, 141.000], ["M9", 53.040, 143.000], ["M9", 53.040, 145.000], ["M9", 53.040, 147.000], ["M9", 59.040, 133.000], ["M9", 59.040, 135.000], ["M9", 59.040, 137.000], ["M9", 59.040, 139.000], ["M9", 59.040, 141.000], ["M9", 59.040, 143.000], ["M9", 59.040, 145.000], ["M9", 59.040, 147.000], ["M9", 65.040, 133.000], ["M9", 65.040, 135.000], ["M9", 65.040, 137.000], ["M9", 65.040, 139.000], ["M9", 65.040, 141.000], ["M9", 65.040, 143.000], ["M9", 65.040, 145.000], ["M9", 65.040, 147.000], ["M9", 95.040, 133.000], ["M9", 95.040, 135.000], ["M9", 95.040, 137.000], ["M9", 95.040, 139.000], ["M9", 95.040, 141.000], ["M9", 95.040, 143.000], ["M9", 95.040, 145.000], ["M9", 95.040, 147.000], ["M9", 101.040, 133.000], ["M9", 101.040, 135.000], ["M9", 101.040, 137.000], ["M9", 101.040, 139.000], ["M9", 101.040, 141.000], ["M9", 101.040, 143.000], ["M9", 101.040, 145.000], ["M9", 101.040, 147.000], ["M9", 107.040, 133.000], ["M9", 107.040, 135.000], ["M9", 107.040, 137.000], ["M9", 107.040, 139.000], ["M9", 107.040, 141.000], ["M9", 107.040, 143.000], ["M9", 107.040, 145.000], ["M9", 107.040, 147.000], ["M9", 137.040, 133.000], ["M9", 137.040, 135.000], ["M9", 137.040, 137.000], ["M9", 137.040, 139.000], ["M9", 137.040, 141.000], ["M9", 137.040, 143.000], ["M9", 137.040, 145.000], ["M9", 137.040, 147.000], ["M9", 143.040, 133.000], ["M9", 143.040, 135.000], ["M9", 143.040, 137.000], ["M9", 143.040, 139.000], ["M9", 143.040, 141.000], ["M9", 143.040, 143.000], ["M9", 143.040, 145.000], ["M9", 143.040, 147.000], ["M9", 173.040, 133.000], ["M9", 173.040, 135.000], ["M9", 173.040, 137.000], ["M9", 173.040, 139.000], ["M9", 173.040, 141.000], ["M9", 173.040, 143.000], ["M9", 173.040, 145.000], ["M9", 173.040, 147.000], ["M9", 179.040, 133.000], ["M9", 179.040, 135.000], ["M9", 179.040, 137.000], ["M9", 179.040, 139.000], ["M9", 179.040, 141.000], ["M9", 179.040, 143.000], ["M9", 179.040, 145.000], ["M9", 179.040, 147.000], ["M9", 185.040, 133.000], ["M9", 185.040, 135.000], ["M9", 185.040, 137.000], ["M9", 185.040, 139.000], ["M9", 185.040, 141.000], ["M9", 185.040, 143.000], ["M9", 185.040, 145.000], ["M9", 185.040, 147.000], ["M9", 215.040, 133.000], ["M9", 215.040, 135.000], ["M9", 215.040, 137.000], ["M9", 215.040, 139.000], ["M9", 215.040, 141.000], ["M9", 215.040, 143.000], ["M9", 215.040, 145.000], ["M9", 215.040, 147.000], ["M9", 221.040, 133.000], ["M9", 221.040, 135.000], ["M9", 221.040, 137.000], ["M9", 221.040, 139.000], ["M9", 221.040, 141.000], ["M9", 221.040, 143.000], ["M9", 221.040, 145.000], ["M9", 221.040, 147.000], ["M9", 227.040, 133.000], ["M9", 227.040, 135.000], ["M9", 227.040, 137.000], ["M9", 227.040, 139.000], ["M9", 227.040, 141.000], ["M9", 227.040, 143.000], ["M9", 227.040, 145.000], ["M9", 227.040, 147.000], ["M9", 257.040, 133.000], ["M9", 257.040, 135.000], ["M9", 257.040, 137.000], ["M9", 257.040, 139.000], ["M9", 257.040, 141.000], ["M9", 257.040, 143.000], ["M9", 257.040, 145.000], ["M9", 257.040, 147.000], ["M9", 263.040, 133.000], ["M9", 263.040, 135.000], ["M9", 263.040, 137.000], ["M9", 263.040, 139.000], ["M9", 263.040, 141.000], ["M9", 263.040, 143.000], ["M9", 263.040, 145.000], ["M9", 263.040, 147.000], ["M9", 293.040, 133.000], ["M9", 293.040, 135.000], ["M9", 293.040, 137.000], ["M9", 293.040, 139.000], ["M9", 293.040, 141.000], ["M9", 293.040, 143.000], ["M9", 293.040, 145.000], ["M9", 293.040, 147.000], ["M9", 299.040, 133.000], ["M9", 299.040, 135.000], ["M9", 299.040, 137.000], ["M9", 299.040, 139.000], ["M9", 299.040, 141.000], ["M9", 299.040, 143.000], ["M9", 299.040, 145.000], ["M9", 299.040, 147.000], ["M9", 305.040, 133.000], ["M9", 305.040, 135.000], ["M9", 305.040, 137.000], ["M9", 305.040, 139.000], ["M9", 305.040, 141.000], ["M9", 305.040, 143.000], ["M9", 305.040, 145.000], ["M9", 305.040, 147.000], ["M9", 17.040, 173.000], ["M9", 17.040, 175.000], ["M9", 17.040, 177.000], ["M9", 17.040, 179.000], ["M9", 17.040, 181.000], ["M9", 17.040, 183.000], ["M9", 17.040, 185.000], ["M9", 17.040, 187.000], ["M9", 23.040, 173.000], ["M9", 23.040, 175.000], ["M9", 23.040, 177.000], ["M9", 23.040, 179.000], ["M9", 23.040, 181.000], ["M9", 23.040, 183.000], ["M9", 23.040, 185.000], ["M9", 23.040, 187.000], ["M9", 53.040, 173.000], ["M9", 53.040, 175.000], ["M9", 53.040, 177.000], ["M9", 53.040, 179.000], ["M9", 53.040, 181.000], ["M9", 53.040, 183.000], ["M9", 53.040, 185.000], ["M9", 53.040, 187.000], ["M9", 59.040, 173.000], ["M9", 59.040, 175.000], ["M9", 59.040, 177.000], ["M9", 59.040, 179.000], ["M9", 59.040, 181.000], ["M9", 59.040, 183.000], ["M9", 59.040, 185.000], ["M9", 59.040, 187.000], ["M9", 65.040, 173.000], ["M9", 65.040, 175.000], ["M9", 65.040, 177.000], ["M9", 65.040, 179.000], ["M9", 65.040, 181.000], ["M9", 65.040, 183.000], ["M9", 65.040, 185.000], ["M9", 65.040, 187.000], ["M9", 95.040, 173.000], ["M9", 95.040, 175.000], ["M9", 95.040, 177.000], ["M9", 95.040, 179.000], ["M9", 95.040, 181.000], ["M9", 95.040, 183.000], ["M9", 95.040, 185.000], ["M9", 95.040, 187.000], ["M9", 101.040, 173.000], ["M9", 101.040, 175.000], ["M9", 101.040, 177.000], ["M9", 101.040, 179.000], ["M9", 101.040, 181.000], ["M9", 101.040, 183.000], ["M9", 101.040, 185.000], ["M9", 101.040, 187.000], ["M9", 107.040, 173.000], ["M9", 107.040, 175.000], ["M9", 107.040, 177.000], ["M9", 107.040, 179.000], ["M9", 107.040, 181.000], ["M9", 107.040, 183.000], ["M9", 107.040, 185.000], ["M9", 107.040, 187.000], ["M9", 137.040, 173.000], ["M9", 137.040, 175.000], ["M9", 137.040, 177.000], ["M9", 137.040, 179.000], ["M9", 137.040, 181.000], ["M9", 137.040, 183.000], ["M9", 137.040, 185.000], ["M9", 137.040, 187.000], ["M9", 143.040, 173.000], ["M9", 143.040, 175.000], ["M9", 143.040, 177.000], ["M9", 143.040, 179.000], ["M9", 143.040, 181.000], ["M9", 143.040, 183.000], ["M9", 143.040, 185.000], ["M9", 143.040, 187.000], ["M9", 173.040, 173.000], ["M9", 173.040, 175.000], ["M9", 173.040, 177.000], ["M9", 173.040, 179.000], ["M9", 173.040, 181.000], ["M9", 173.040, 183.000], ["M9", 173.040, 185.000], ["M9", 173.040, 187.000], ["M9", 179.040, 173.000], ["M9", 179.040, 175.000], ["M9", 179.040, 177.000], ["M9", 179.040, 179.000], ["M9", 179.040, 181.000], ["M9", 179.040, 183.000], ["M9", 179.040, 185.000], ["M9", 179.040, 187.000], ["M9", 185.040, 173.000], ["M9", 185.040, 175.000], ["M9", 185.040, 177.000], ["M9", 185.040, 179.000], ["M9", 185.040, 181.000], ["M9", 185.040, 183.000], ["M9", 185.040, 185.000], ["M9", 185.040, 187.000], ["M9", 215.040, 173.000], ["M9", 215.040, 175.000], ["M9", 215.040, 177.000], ["M9", 215.040, 179.000], ["M9", 215.040, 181.000], ["M9", 215.040, 183.000], ["M9", 215.040, 185.000], ["M9", 215.040, 187.000], ["M9", 221.040, 173.000], ["M9", 221.040, 175.000], ["M9", 221.040, 177.000], ["M9", 221.040, 179.000], ["M9", 221.040, 181.000], ["M9", 221.040, 183.000], ["M9", 221.040, 185.000], ["M9", 221.040, 187.000], ["M9", 227.040, 173.000], ["M9", 227.040, 175.000], ["M9", 227.040, 177.000], ["M9", 227.040, 179.000], ["M9", 227.040, 181.000], ["M9", 227.040, 183.000], ["M9", 227.040, 185.000], ["M9", 227.040, 187.000], ["M9", 257.040, 173.000], ["M9", 257.040, 175.000], ["M9", 257.040, 177.000], ["M9", 257.040, 179.000], ["M9", 257.040, 181.000], ["M9", 257.040, 183.000], ["M9", 257.040, 185.000], ["M9", 257.040, 187.000], ["M9", 263.040, 173.000], ["M9", 263.040, 175.000], ["M9", 263.040, 177.000], ["M9", 263.040, 179.000], ["M9", 263.040, 181.000], ["M9", 263.040, 183.000], ["M9", 263.040, 185.000], ["M9", 263.040, 187.000], ["M9", 293.040, 173.000], ["M9", 293.040, 175.000], ["M9", 293.040, 177.000], ["M9", 293.040, 179.000], ["M9", 293.040, 181.000], ["M9", 293.040, 183.000], ["M9", 293.040, 185.000], ["M9", 293.040, 187.000], ["M9", 299.040, 173.000], ["M9", 299.040, 175.000], ["M9", 299.040, 177.000], ["M9", 299.040, 179.000], ["M9", 299.040, 181.000], ["M9", 299.040, 183.000], ["M9", 299.040, 185.000], ["M9", 299.040, 187.000], ["M9", 305.040, 173.000], ["M9", 305.040, 175.000], ["M9", 305.040, 177.000], ["M9", 305.040, 179.000], ["M9", 305.040, 181.000], ["M9", 305.040, 183.000], ["M9", 305.040, 185.000], ["M9", 305.040, 187.000]]
+sources.VSS = [["M9", 32.040, 33.000], ["M9", 32.040, 35.000], ["M9", 32.040, 37.000], ["M9", 32.040, 39.000], ["M9", 32.040, 41.000], ["M9", 32.040, 43.000], ["M9", 32.040, 45.000], ["M9", 32.040, 47.000], ["M9", 38.040, 33.000], ["M9", 38.040, 35.000], ["M9", 38.040, 37.000], ["M9", 38.040, 39.000], ["M9", 38.040, 41.000], ["M9", 38.040, 43.000], ["M9", 38.040, 45.000], ["M9", 38.040, 47.000], ["M9", 44.040, 33.000], ["M9", 44.040, 35.000], ["M9", 44.040, 37.000], ["M9", 44.040, 39.000], ["M9", 44.040, 41.000], ["M9", 44.040, 43.000], ["M9", 44.040, 45.000], ["M9", 44.040, 47.000], ["M9", 74.040, 33.000], ["M9", 74.040, 35.000], ["M9", 74.040, 37.000], ["M9", 74.040, 39.000], ["M9", 74.040, 41.000], ["M9", 74.040, 43.000], ["M9", 74.040, 45.000], ["M9", 74.040, 47.000], ["M9", 80.040, 33.000], ["M9", 80.040, 35.000], ["M9", 80.040, 37.000], ["M9", 80.040, 39.000], ["M9", 80.040, 41.000], ["M9", 80.040, 43.000], ["M9", 80.040, 45.000], ["M9", 80.040, 47.000], ["M9", 86.040, 33.000], ["M9", 86.040, 35.000], ["M9", 86.040, 37.000], ["M9", 86.040, 39.000], ["M9", 86.040, 41.000], ["M9", 86.040, 43.000], ["M9", 86.040, 45.000], ["M9", 86.040, 47.000], ["M9", 116.040, 33.000], ["M9", 116.040, 35.000], ["M9", 116.040, 37.000], ["M9", 116.040, 39.000], ["M9", 116.040, 41.000], ["M9", 116.040, 43.000], ["M9", 116.040, 45.000], ["M9", 116.040, 47.000], ["M9", 122.040, 33.000], ["M9", 122.040, 35.000], ["M9", 122.040, 37.000], ["M9", 122.040, 39.000], ["M9", 122.040, 41.000], ["M9", 122.040, 43.000], ["M9", 122.040, 45.000], ["M9", 122.040, 47.000], ["M9", 152.040, 33.000], ["M9", 152.040, 35.000], ["M9", 152.040, 37.000], ["M9", 152.040, 39.000], ["M9", 152.040, 41.000], ["M9", 152.040, 43.000], ["M9", 152.040, 45.000], ["M9", 152.040, 47.000], ["M9", 158.040, 33.000], ["M9", 158.040, 35.000], ["M9", 158.040, 37.000], ["M9", 158.040, 39.000], ["M9", 158.040, 41.000], ["M9", 158.040, 43.000], ["M9", 158.040, 45.000], ["M9", 158.040, 47.000], ["M9", 164.040, 33.000], ["M9", 164.040, 35.000], ["M9", 164.040, 37.000], ["M9", 164.040, 39.000], ["M9", 164.040, 41.000], ["M9", 164.040, 43.000], ["M9", 164.040, 45.000], ["M9", 164.040, 47.000], ["M9", 194.040, 33.000], ["M9", 194.040, 35.000], ["M9", 194.040, 37.000], ["M9", 194.040, 39.000], ["M9", 194.040, 41.000], ["M9", 194.040, 43.000], ["M9", 194.040, 45.000], ["M9", 194.040, 47.000], ["M9", 200.040, 33.000], ["M9", 200.040, 35.000], ["M9", 200.040, 37.000], ["M9", 200.040, 39.000], ["M9", 200.040, 41.000], ["M9", 200.040, 43.000], ["M9", 200.040, 45.000], ["M9", 200.040, 47.000], ["M9", 206.040, 33.000], ["M9", 206.040, 35.000], ["M9", 206.040, 37.000], ["M9", 206.040, 39.000], ["M9", 206.040, 41.000], ["M9", 206.040, 43.000], ["M9", 206.040, 45.000], ["M9", 206.040, 47.000], ["M9", 236.040, 33.000], ["M9", 236.040, 35.000], ["M9", 236.040, 37.000], ["M9", 236.040, 39.000], ["M9", 236.040, 41.000], ["M9", 236.040, 43.000], ["M9", 236.040, 45.000], ["M9", 236.040, 47.000], ["M9", 242.040, 33.000], ["M9", 242.040, 35.000], ["M9", 242.040, 37.000], ["M9", 242.040, 39.000], ["M9", 242.040, 41.000], ["M9", 242.040, 43.000], ["M9", 242.040, 45.000], ["M9", 242.040, 47.000], ["M9", 272.040, 33.000], ["M9", 272.040, 35.000], ["M9", 272.040, 37.000], ["M9", 272.040, 39.000], ["M9", 272.040, 41.000], ["M9", 272.040, 43.000], ["M9", 272.040, 45.000], ["M9", 272.040, 47.000], ["M9", 278.040, 33.000], ["M9", 278.040, 35.000], ["M9", 278.040, 37.000], ["M9", 278.040, 39.000], ["M9", 278.040, 41.000], ["M9", 278.040, 43.000], ["M9", 278.040, 45.000], ["M9", 278.040, 47.000], ["M9", 284.040, 33.000], ["M9", 284.040, 35.000], ["M9", 284.040, 37.000], ["M9", 284.040, 39.000], ["M9", 284.040, 41.000], ["M9", 284.040, 43.000], ["M9", 284.040, 45.000], ["M9", 284.040, 47.000], ["M9", 32.040, 73.000], ["M9", 32.040, 75.000], ["M9", 32.040, 77.000], ["M9", 32.040, 79.000], ["M9", 32.040, 81.000], ["M9", 32.040, 83.000], ["M9", 32.040, 85.000], ["M9", 32.040, 87.000], ["M9", 38.040, 73.000], ["M9", 38.040, 75.000], ["M9", 38.040, 77.000], ["M9", 38.040, 79.000], ["M9", 38.040, 81.000], ["M9", 38.040, 83.000], ["M9", 38.040, 85.000], ["M9", 38.040, 87.000], ["M9", 44.040, 73.000], ["M9", 44.040, 75.000], ["M9", 44.040, 77.000], ["M9", 44.040, 79.000], ["M9", 44.040, 81.000], ["M9", 44.040, 83.000], ["M9", 44.040, 85.000], ["M9", 44.040, 87.000], ["M9", 74.040, 73.000], ["M9", 74.040, 75.000], ["M9", 74.040, 77.000], ["M9", 74.040, 79.000], ["M9", 74.040, 81.000], ["M9", 74.040, 83.000], ["M9", 74.040, 85.000], ["M9", 74.040, 87.000], ["M9", 80.040, 73.000], ["M9", 80.040, 75.000], ["M9", 80.040, 77.000], ["M9", 80.040, 79.000], ["M9", 80.040, 81.000], ["M9", 80.040, 83.000], ["M9", 80.040, 85.000], ["M9", 80.040, 87.000], ["M9", 86.040, 73.000], ["M9", 86.040, 75.000], ["M9", 86.040, 77.000], ["M9", 86.040, 79.000], ["M9", 86.040, 81.000], ["M9", 86.040, 83.000], ["M9", 86.040, 85.000], ["M9", 86.040, 87.000], ["M9", 116.040, 73.000], ["M9", 116.040, 75.000], ["M9", 116.040, 77.000], ["M9", 116.040, 79.000], ["M9", 116.040, 81.000], ["M9", 116.040, 83.000], ["M9", 116.040, 85.000], ["M9", 116.040, 87.000], ["M9", 122.040, 73.000], ["M9", 122.040, 75.000], ["M9", 122.040, 77.000], ["M9", 122.040, 79.000], ["M9", 122.040, 81.000], ["M9", 122.040, 83.000], ["M9", 122.040, 85.000], ["M9", 122.040, 87.000], ["M9", 152.040, 73.000], ["M9", 152.040, 75.000], ["M9", 152.040, 77.000], ["M9", 152.040, 79.000], ["M9", 152.040, 81.000], ["M9", 152.040, 83.000], ["M9", 152.040, 85.000], ["M9", 152.040, 87.000], ["M9", 158.040, 73.000], ["M9", 158.040, 75.000], ["M9", 158.040, 77.000], ["M9", 158.040, 79.000], ["M9", 158.040, 81.000], ["M9", 158.040, 83.000], ["M9", 158.040, 85.000], ["M9", 158.040, 87.000], ["M9", 164.040, 73.000], ["M9", 164.040, 75.000], ["M9", 164.040, 77.000], ["M9", 164.040, 79.000], ["M9", 164.040, 81.000], ["M9", 164.040, 83.000], ["M9", 164.040, 85.000], ["M9", 164.040, 87.000], ["M9", 194.040, 73.000], ["M9", 194.040, 75.000], ["M9", 194.040, 77.000], ["M9", 194.040, 79.000], ["M9", 194.040, 81.000], ["M9", 194.040, 83.000], ["M9", 194.040, 85.000], ["M9", 194.040, 87.000], ["M9", 200.040, 73.000], ["M9", 200.040, 75.000], ["M9", 200.040, 77.000], ["M9", 200.040, 79.000], ["M9", 200.040, 81.000], ["M9", 200.040, 83.000], ["M9", 200.040, 85.000], ["M9", 200.040, 87.000], ["M9", 206.040, 73.000], ["M9", 206.040, 75.000], ["M9", 206.040, 77.000], ["M9", 206.040, 79.000], ["M9", 206.040, 81.000], ["M9", 206.040, 83.000], ["M9", 206.040, 85.000], ["M9", 206.040, 87.000], ["M9", 236.040, 73.000], ["M9", 236.040, 75.000], ["M9", 236.040, 77.000], ["M9", 236.040, 79.000], ["M9", 236.040, 81.000], ["M9", 236.040, 83.000], ["M9", 236.040, 85.000], ["M9", 236.040, 87.000], ["M9", 242.040, 73.000], ["M9", 242.040, 75.000], ["M9", 242.040, 77.000], ["M9", 242.040, 79.000], ["M9", 242.040, 81.000], ["M9", 242.040, 83.000], ["M9", 242.040, 85.000], ["M9", 242.040, 87.000], ["M9", 272.040, 73.000], ["M9", 272.040, 75.000], ["M9", 272.040, 77.000], ["M9", 272.040, 79.000], ["M9", 272.040, 81.000], ["M9", 272.040, 83.000], ["M9", 272.040, 85.000], ["M9", 272.040, 87.000], ["M9", 278.040, 73.000], ["M9", 278.040, 75.000], ["M9", 278.040, 77.000], ["M9", 278.040, 79.000], ["M9", 278.040, 81.000], ["M9", 278.040, 83.000], ["M9", 278.040, 85.000], ["M9", 278.040, 87.000], ["M9", 284.040, 73.000], ["M9", 284.040, 75.000], ["M9", 284.040, 77.000], ["M9", 284.040, 79.000], ["M9", 284.040, 81.000], ["M9", 284.040, 83.000], ["M9", 284.040, 85.000], ["M9", 284.040, 87.000], ["M9", 32.040, 113.000], ["M9", 32.040, 115.000], ["M9", 32.040, 117.000], ["M9", 32.040, 119.000], ["M9", 32.040, 121.000], ["M9", 32.040, 123.000], ["M9", 32.040, 125.000], ["M9", 32.040, 127.000], ["M9", 38.040, 113.000], ["M9", 38.040, 115.000], ["M9", 38.040, 117.000], ["M9", 38.040, 119.000], ["M9", 38.040, 121.000], ["M9", 38.040, 123.000], ["M9", 38.040, 125.000], ["M9", 38.040, 127.000], ["M9", 44.040, 113.000], ["M9", 44.040, 115.000], ["M9", 44.040, 117.000], ["M9", 44.040, 119.000], ["M9", 44.040, 121.000], ["M9", 44.040, 123.000], ["M9", 44.040, 125.000], ["M9", 44.040, 127.000], ["M9", 74.040, 113.000], ["M9", 74.040, 115.000], ["M9", 74.040, 117.000], ["M9", 74.040, 119.000], ["M9", 74.040, 121.000], ["M9", 74.040, 123.000], ["M9", 74.040, 125.000], ["M9", 74.040, 127.000], ["M9", 80.040, 113.000], ["M9", 80.040, 115.000], ["M9", 80.040, 117.000], ["M9", 80.040, 119.000], ["M9", 80.040, 121.000], ["M9", 80.040, 123.000], ["M9", 80.040, 125.000], ["M9", 80.040, 127.000], ["M9", 86.040, 113.000], ["M9", 86.040, 115.000], ["M9", 86.040, 117.000], ["M9", 86.040, 119.000], ["M9", 86.040, 121.000], ["M9", 86.040, 123.000], ["M9", 86.040, 125.000], ["M9", 86.040, 127.000], ["M9", 116.040, 113.000], ["M9", 116.040, 115.000], ["M9", 116.040, 117.000], ["M9", 116.040, 119.000], ["M9", 116.040, 121.000], ["M9", 116.040, 123.000], ["M9", 116.040, 125.000], ["M9", 116.040, 127.000], ["M9", 122.040, 113.000], ["M9", 122.040, 115.000], ["M9", 122.040, 117.000], ["M9", 122.040, 119.000], ["M9", 122.040, 121.000], ["M9", 122.040, 123.000], ["M9", 122.040, 125.000], ["M9", 122.040, 127.000], ["M9", 152.040, 113.000], ["M9", 152.040, 115.000], ["M9", 152.040, 117.000], ["M9", 152.040, 119.000], ["M9", 152.040, 121.000], ["M9", 152.040, 123.000], ["M9", 152.040, 125.000], ["M9", 152.040, 127.000], ["M9", 158.040, 113.000], ["M9", 158.040, 115.000], ["M9", 158.040, 117.000], ["M9", 158.040, 119.000], ["M9", 158.040, 121.000], ["M9", 158.040, 123.000], ["M9", 158.040, 125.000], ["M9", 158.040, 127.000], ["M9", 164.040, 113.000], ["M9", 164.040, 115.000], ["M9", 164.040, 117.000], ["M9", 164.040, 119.000], ["M9", 164.040, 121.000], ["M9", 164.040, 123.000], ["M9", 164.040, 125.000], ["M9", 164.040, 127.000], ["M9", 194.040, 113.000], ["M9", 194.040, 115.000], ["M9", 194.040, 117.000], ["M9", 194.040, 119.000], ["M9", 194.040, 121.000], ["M9", 194.040, 123.000], ["M9", 194.040, 125.000], ["M9", 194.040, 127.000], ["M9", 200.040, 113.000], ["M9", 200.040, 115.000], ["M9", 200.040, 117.000], ["M9", 200.040, 119.000], ["M9", 200.040, 121.000], ["M9", 200.040, 123.000], ["M9", 200.040, 125.000], ["M9", 200.040, 127.000], ["M9", 206.040, 113.000], ["M9", 206.040, 115.000], ["M9", 206.040, 117.000], ["M9", 206.040, 119.000], ["M9", 206.040, 121.000], ["M9", 206.040, 123.000], ["M9", 206.040, 125.000], ["M9", 206.040, 127.000], ["M9", 236.040, 113.000], ["M9", 236.040, 115.000], ["M9", 236.040, 117.000], ["M9", 236.040, 119.000], ["M9", 236.040, 121.000], ["M9", 236.040, 123.000], ["M9", 236.040, 125.000], ["M9", 236.040, 127.000], ["M9", 242.040, 113.000], ["M9", 242.040, 115.000], ["M9", 242.040, 117.000], ["M9", 242.040, 119.000], ["M9", 242.040, 121.000], ["M9", 242.040, 123.000], ["M9", 242.040, 125.000], ["M9", 242.040, 127.000], ["M9", 272.040, 113.000], ["M9", 272.040, 115.000], ["M9", 272.040, 117.000], ["M9", 272.040, 119.000], ["M9", 272.040, 121.000], ["M9", 272.040, 123.000], ["M9", 272.040, 125.000], ["M9", 272.040, 127.000], ["M9", 278.040, 113.000], ["M9", 278.040, 115.000], ["M9", 278.040, 117.000], ["M9", 278.040, 119.000], ["M9", 278.040, 121.000], ["M9", 278.040, 123.000], ["M9", 278.040, 125.000], ["M9", 278.040, 127.000], ["M9", 284.040, 113.000], ["M9", 284.040, 115.000], ["M9", 284.040, 117.000], ["M9", 284.040, 119.000], ["M9", 284.040, 121.000], ["M9", 284.040, 123.000], ["M9", 284.040, 125.000], ["M9", 284.040, 127.000], ["M9", 32.040, 153.000], ["M9", 32.040, 155.000], ["M9", 32.040, 157.000], ["M9", 32.040, 159.000], ["M9", 32.040, 161.000], ["M9", 32.040, 163.000], ["M9", 32.040, 165.000], ["M9", 32.040, 167.000], ["M9", 38.040, 153.000], ["M9", 38.040, 155.000], ["M9", 38.040, 157.000], ["M9", 38.040, 159.000], ["M9", 38.040, 161.000], ["M9", 38.040, 163.000], ["M9", 38.040, 165.000], ["M9", 38.040, 167.000], ["M9", 44.040, 153.000], ["M9", 44.040, 155.000], ["M9", 44.040, 157.000], ["M9", 44.040, 159.000], ["M9", 44.040, 161.000], ["M9", 44.040, 163.000], ["M9", 44.040, 165.000], ["M9", 44.040, 167.000], ["M9", 74.040, 153.000], ["M9", 74.040, 155.000], ["M9", 74.040, 157.000], ["M9", 74.040, 159.000], ["M9", 74.040, 161.000], ["M9", 74.040, 163.000], ["M9", 74.040, 165.000], ["M9", 74.040, 167.000], ["M9", 80.040, 153.000], ["M9", 80.040, 155.000], ["M9", 80.040, 157.000], ["M9", 80.040, 159.000], ["M9", 80.040, 161.000], ["M9", 80.040, 163.000], ["M9", 80.040, 165.000], ["M9", 80.040, 167.000], ["M9", 86.040, 153.000], ["M9", 86.040, 155.000], ["M9", 86.040, 157.000], ["M9", 86.040, 159.000], ["M9", 86.040, 161.000], ["M9", 86.040, 163.000], ["M9", 86.040, 165.000], ["M9", 86.040, 167.000], ["M9", 116.040, 153.000], ["M9", 116.040, 155.000], ["M9", 116.040, 157.000], ["M9", 116.040, 159.000], ["M9", 116.040, 161.000], ["M9", 116.040, 163.000], ["M9", 116.040, 165.000], ["M9", 116.040, 167.000], ["M9", 122.040, 153.000], ["M9", 122.040, 155.000], ["M9", 122.040, 157.000], ["M9", 122.040, 159.000], ["M9", 122.040, 161.000], ["M9", 122.040, 163.000], ["M9", 122.040, 165.000], ["M9", 122.040, 167.000], ["M9", 152.040, 153.000], ["M9", 152.040, 155.000], ["M9", 152.040, 157.000], ["M9", 152.040, 159.000], ["M9", 152.040, 161.000], ["M9", 152.040, 163.000], ["M9", 152.040, 165.000], ["M9", 152.040, 167.000], ["M9", 158.040, 153.000], ["M9", 158.040, 155.000], ["M9", 158.040, 157.000], ["M9", 158.040, 159.000], ["M9", 158.040, 161.000], ["M9", 158.040, 163.000], ["M9", 158.040, 165.000], ["M9", 158.040, 167.000], ["M9", 164.040, 153.000], ["M9", 164.040, 155.000], ["M9", 164.040, 157.000], ["M9", 164.040, 159.000], ["M9", 164.040, 161.000], ["M9", 164.040, 163.000], ["M9", 164.040, 165.000], ["M9", 164.040, 167.000], ["M9", 194.040, 153.000], ["M9", 194.040, 155.000], ["M9", 194.040, 157.000], ["M9", 194.040, 159.000], ["M9", 194.040, 161.000], ["M9", 194.040, 163.000], ["M9", 194.040, 165.000], ["M9", 194.040, 167.000], ["M9", 200.040, 153.000], ["M9", 200.040, 155.000], ["M9", 200.040, 157.000], ["M9", 200.040, 159.000], ["M9", 200.040, 161.000], ["M9", 200.040, 163.000], ["M9", 200.040, 165.000], ["M9", 200.040, 167.000], ["M9", 206.040, 153.000], ["M9", 206.040, 155.000], ["M9", 206.040, 157.000], ["M9", 206.040, 159.000], ["M9", 206.040, 161.000], ["M9", 206.040, 163.000], ["M9", 206.040, 165.000], ["M9", 206.040, 167.000], ["M9", 236.040, 153.000], ["M9", 236.040, 155.000], ["M9", 236.040, 157.000], ["M9", 236.040, 159.000], ["M9", 236.040, 161.000], ["M9", 236.040, 163.000], ["M9", 236.040, 165.000], ["M9", 236.040, 167.000], ["M9", 242.040, 153.000], ["M9", 242.040, 155.000], ["M9", 242.040, 157.000], ["M9", 242.040, 159.000], ["M9", 242.040, 161.000], ["M9", 242.040, 163.000], ["M9", 242.040, 165.000], ["M9", 242.040, 167.000], ["M9", 272.040, 153.000], ["M9", 272.040, 155.000], ["M9", 272.040, 157.000], ["M9", 272.040, 159.000], ["M9", 272.040, 161.000], ["M9", 272.040, 163.000], ["M9", 272.040, 165.000], ["M9", 272.040, 167.000], ["M9", 278.040, 153.000], ["M9", 278.040, 155.000], ["M9", 278.040, 157.000], ["M9", 278.040, 159.000], ["M9", 278.040, 161.000], ["M9", 278.040, 163.000], ["M9", 278.040, 165.000], ["M9", 278.040, 167.000], ["M9", 284.040, 153.000], ["M9", 284.040, 155.000], ["M9", 284.040, 157.000], ["M9", 284.040, 159.000], ["M9", 284.040, 161.000], ["M9", 284.040, 163.000], ["M9", 284.040, 165.000], ["M9", 284.040, 167.000], ["M9", 32.040, 193.000], ["M9", 32.040, 195.000], ["M9", 32.040, 197.000], ["M9", 32.040, 199.000], ["M9", 32.040, 201.000], ["M9", 32.040, 203.000], ["M9", 32.040, 205.000], ["M9", 32.040, 207.000], ["M9", 38.040, 193.000], ["M9", 38.040, 195.000], ["M9", 38.040, 197.000], ["M9", 38.040, 199.000], ["M9", 38.040, 201.000], ["M9", 38.040, 203.000], ["M9", 38.040, 205.000], ["M9", 38.040, 207.000], ["M9", 44.040, 193.000], ["M9", 44.040, 195.000], ["M9", 44.040, 197.000], ["M9", 44.040, 199.000], ["M9", 44.040, 201.000], ["M9", 44.040, 203.000], ["M9", 44.040, 205.000], ["M9", 44.040, 207.000], ["M9", 74.040, 193.000], ["M9", 74.040, 195.000], ["M9", 74.040, 197.000], ["M9", 74.040, 199.000], ["M9", 74.040, 201.000], ["M9", 74.040, 203.000], ["M9", 74.040, 205.000], ["M9", 74.040, 207.000], ["M9", 80.040, 193.000], ["M9", 80.040, 195.000], ["M9", 80.040, 197.000], ["M9", 80.040, 199.000], ["M9", 80.040, 201.000], ["M9", 80.040, 203.000], ["M9", 80.040, 205.000], ["M9", 80.040, 207.000], ["M9", 86.040, 193.000], ["M9", 86.040, 195.000], ["M9", 86.040, 197.000], ["M9", 86.040, 199.000], ["M9", 86.040, 201.000], ["M9", 86.040, 203.000], ["M9", 86.040, 205.000], ["M9", 86.040, 207.000], ["M9", 116.040, 193.000], ["M9", 116.040, 195.000], ["M9", 116.040, 197.000], ["M9", 116.040, 199.000], ["M9", 116.040, 201.000], ["M9", 116.040, 203.000], ["M9", 116.040, 205.000], ["M9", 116.040, 207.000], ["M9", 122.040, 193.000], ["M9", 122.040, 195.000], ["M9", 122.040, 197.000], ["M9", 122.040, 199.000], ["M9", 122.040, 201.000], ["M9", 122.040, 203.000], ["M9", 122.040, 205.000], ["M9", 122.040, 207.000], ["M9", 152.040, 193.000], ["M9", 152.040, 195.000], ["M9", 152.040, 197.000], ["M9", 152.040, 199.000], ["M9", 152.040, 201.000], ["M9", 152.040, 203.000], ["M9", 152.040, 205.000], ["M9", 152.040, 207.000], ["M9", 158.040, 193.000], ["M9", 158.040, 195.000], ["M9", 158.040, 197.000], ["M9", 158.040, 199.000], ["M9", 158.040, 201.000], ["M9", 158.040, 203.000], ["M9", 158.040, 205.000], ["M9", 158.040, 207.000], ["M9", 164.040, 193.000], ["M9", 164.040, 195.000], ["M9", 164.040, 197.000], ["M9", 164.040, 199.000], ["M9", 164.040, 201.000], ["M9", 164.040, 203.000], ["M9", 164.040, 205.000], ["M9", 164.040, 207.000], ["M9", 194.040, 193.000], ["M9", 194.040, 195.000], ["M9", 194.040, 197.000], ["M9", 194.040, 199.000], ["M9", 194.040, 201.000], ["M9", 194.040, 203.000], ["M9", 194.040, 205.000], ["M9", 194.040, 207.000], ["M9", 200.040, 193.000], ["M9", 200.040, 195.000], ["M9", 200.040, 197.000], ["M9", 200.040, 199.000], ["M9", 200.040, 201.000], ["M9", 200.040, 203.000], ["M9", 200.040, 205.000], ["M9", 200.040, 207.000], ["M9", 206.040, 193.000], ["M9", 206.040, 195.000], ["M9", 206.040, 197.000], ["M9", 206.040, 199.000], ["M9", 206.040, 201.000], ["M9", 206.040, 203.000], ["M9", 206.040, 205.000], ["M9", 206.040, 207.000], ["M9", 236.040, 193.000], ["M9", 236.040, 195.000], ["M9", 236.040, 197.000], ["M9", 236.040, 199.000], ["M9", 236.040, 201.000], ["M9", 236.040, 203.000], ["M9", 236.040, 205.000], ["M9", 236.040, 207.000], ["M9", 242.040, 193.000], ["M9", 242.040, 195.000], ["M9", 242.040, 197.000], ["M9", 242.040, 199.000], ["M9", 242.040, 201.000], ["M9", 242.040, 203.000], ["M9", 242.040, 205.000], ["M9", 242.040, 207.000], ["M9", 272.040, 193.000], ["M9", 272.040, 195.000], ["M9", 272.040, 197.000], ["M9", 272.040, 199.000], ["M9", 272.040, 201.000], ["M9", 272.040, 203.000], ["M9", 272.040, 205.000], ["M9", 272.040, 207.000], ["M9", 278.040, 193.000], ["M9", 278.040, 195.000], ["M9", 278.040, 197.000], ["M9", 278.040, 199.000], ["M9", 278.040, 201.000], ["M9", 278.040, 203.000], ["M9", 278.040, 205.000], ["M9", 278.040, 207.000], ["M9", 284.040, 193.000], ["M9", 284.040, 195.000], ["M9", 284.040, 197.000], ["M9", 284.040, 199.000], ["M9", 284.040, 201.000], ["M9", 284.040, 203.000], ["M9", 284.040, 205.000], ["M9", 284.040, 207.000]]

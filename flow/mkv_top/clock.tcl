@@ -116,6 +116,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 12 -repair_clock_nets -apply_ndr none
 
+# Split the crowded leaves
+set crowded [split_crowded_leaves $leaf_sink_limit]
+puts "Split $crowded leaves of more than $leaf_sink_limit sinks"
+
 # Give the ring clock's far sinks chains of their own
 # The ring clock has few sinks, spread from the ring node at the north edge to the lanes' reset registers beside
 # each lane, and its tree's leaves reach up to 112 um across the column.

@@ -163,15 +163,36 @@ foreach inst $banks {
 set middle [expr {$die_width / 2}]
 puts [format "Logic strip from %.3f to %.3f um" $strip_low $strip_high]
 
+# Find the M6 straps over the lanes' current lines, a pair at each line of each lane
+lassign [dict get $grid_straps M6] width spacing
+lassign [lane_line_pattern] offset pitch
+set lane_lines {}
+foreach lane [dict values $lanes] {
+  set low [expr {[[$lane getBBox] yMin] / double($dbu) + $offset - $width / 2}]
+  for {set line 0} {$line < 3} {incr line} {
+    set first [expr {$low + $line * $pitch}]
+    lappend lane_lines [list $first [expr {$first + 2 * $width + $spacing}]]
+  }
+}
+
 # Tell whether a track at this coordinate across a layer's straps comes within a free track of one of them
 # The straps are those that the power grid draws (flow/mkv_top/pdn.tcl): pairs from the core's lower edge at a
 # quarter pitch, the second strap one width and one spacing after the first.
+# The M6 straps over the lanes' current lines count as well.
 proc near_strap {layer_name coordinate track_pitch} {
-  global grid_straps core_margin
+  global grid_straps core_margin lane_lines
   if {![dict exists $grid_straps $layer_name]} {
     return 0
   }
   lassign [dict get $grid_straps $layer_name] width spacing pitch
+  if {$layer_name eq "M6"} {
+    foreach line $lane_lines {
+      lassign $line low high
+      if {$coordinate > $low - 2 * $track_pitch && $coordinate < $high + 2 * $track_pitch} {
+        return 1
+      }
+    }
+  }
   set first [expr {$core_margin + $pitch / 4.0}]
   set phase [expr {fmod($coordinate - $first + 10 * $pitch, $pitch)}]
   foreach centre [list 0.0 [expr {$width + $spacing}] $pitch] {

@@ -28,9 +28,16 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Join the lanes' M5 straps from M6
+# Join the lanes' M5 straps from M6, with a pair of M6 straps over the ends and the middle of each
+# Sign-off's drop analysis draws a lane's current at the centres of its pin shapes, the two ends and the middle of
+# every M5 strap. From the grid's M6 straps alone, that current ran up to 5 um along the M5 straps, which gave
+# about 1.0% of the top's 1.54% on VDD.
+lassign [dict get $grid_straps M6] width spacing
+lassign [lane_line_pattern] offset pitch
 define_pdn_grid -name lanes -macro -cells $block_cells -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid lanes -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # Strap the banks' M4 rails on M5 and join them to M6
 define_pdn_grid -name banks -macro -cells $macro_cells -voltage_domains CORE \
@@ -51,7 +58,9 @@ puts "No pin lies on or beside a power strap"
 
 # Write the bump feed points
 # Bumps of each supply stand on a square grid at the bump pitch, those of VSS offset by half a pitch both ways. Each
-# feeds the M9 straps of its net under its pad, at the bump's centre.
+# feeds the M9 straps of its net under its pad over the pad's whole height, as points a strap's width apart. With
+# one point at each bump's centre, the top's drop was 1.73% on VDD and 1.86% on VSS (top-signoff-2), much of it in
+# the M9 straps next to the points.
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
@@ -65,6 +74,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+set strap_width [lindex [dict get $grid_straps M9] 0]
 set sources [open $out/power_sources.toml w]
 puts $sources "# Bump feed points on M9, bump pitch $bump_pitch um for each supply, pads of $bump_pad um"
 foreach net_name {VDD VSS} shift {0.0 0.5} {
@@ -74,8 +84,11 @@ foreach net_name {VDD VSS} shift {0.0 0.5} {
     for {set x [expr {$bump_pitch * (0.5 + $shift)}]} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
       incr bumps
       foreach strap [lsort -real -unique [dict get $straps $net_name]] {
-        if {abs($strap - $x) <= $bump_pad / 2} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+        if {abs($strap - $x) > $bump_pad / 2} {
+          continue
+        }
+        for {set offset [expr {$strap_width / 2 - $bump_pad / 2}]} {$offset < $bump_pad / 2} {set offset [expr {$offset + $strap_width}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
         }
       }
     }

@@ -10,12 +10,13 @@ set macro_cells {fakeram7_256x256}
 set macro_lefs [list $platform_dir/lef/fakeram7_256x256.lef]
 set macro_libs [list $lib_dir/fakeram7_256x256.lib]
 set block_cells {mkv_lane}
-# The stages up to stitching read the lane's placed abstract, and the later ones its routed views, as the
-# make targets set FLOW_BLOCK_DIR.
+# Every stage reads the lane's routed views, so that the database holds the master of the views' LEF. A floorplan
+# from the lane's placed abstract kept that master to the end, and its LEF differed from the views' in 11 places
+# (top-signoff-2).
 if {[info exists ::env(FLOW_BLOCK_DIR)]} {
   set block_dir $::env(FLOW_BLOCK_DIR)
 } else {
-  set block_dir build/mkv_lane/abstract
+  set block_dir build/mkv_lane/views
 }
 set block_lefs [list $block_dir/mkv_lane.lef]
 set block_gds [list [file dirname $block_dir]/6_final.gds]
@@ -84,6 +85,11 @@ set pull_depth 0.0
 # The nets from the request and result pins cross a lane, where no row can take a buffer, so the repair leaves them
 # to the port buffers.
 set keep_port_nets 1
+# The port buffers of the request and result pins stand in the channel rows beside the die's edge (see the
+# placement stage). At 1.8 um a buffer along each of the 20 rows, the 388 buffers of an edge take about 35 um of
+# the channel, so that their wires cross the channel's edge at about 22 a micron, half of what M3, M5 and M7 hold.
+set port_buffer_edges {west east}
+set port_buffer_step 1.8
 
 # Placement
 set place_density 0.60
@@ -102,6 +108,15 @@ set setup_margin 0
 # of a 13 mV drop. At 5.44 um a strap of each supply lies wholly inside every lane edge. M7 straps at the M6
 # pitch carry the current up to M8.
 set rail_width 0.018
+# The M6 straps over each lane's current lines stand this far inside its north and south edges (see the power grid).
+# The pattern's offset is the first strap's centre from the lane's lower edge.
+set lane_line_margin 0.05
+proc lane_line_pattern {} {
+  global grid_straps lane_line_margin
+  lassign [dict get $grid_straps M6] width spacing
+  set height [expr {[[[ord::get_db] findMaster mkv_lane] getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  return [list [expr {$lane_line_margin + $width / 2}] [expr {($height - 2 * $lane_line_margin - 2 * $width - $spacing) / 2}]]
+}
 set grid_straps {
   M5 {0.120 0.072 5.400}
   M6 {0.288 0.096 5.440}
@@ -120,10 +135,17 @@ set scan_enable_port scan_en
 
 # Timing repair
 set hold_margin 10
+# The ECO repairs hold to 20 ps. Repaired to 10 ps on its own extraction, the update inputs into bank 0 ended at
+# +5.5 ps after the ECO's full route and at -2.8 ps in sign-off's extraction at FF (top-signoff-2).
+set eco_hold_margin 20
 # The ECO routes every signal net again once it has changed more cells than this (see the ECO stage). Its
 # incremental route of 1,204 changed cells among the logic strip's wires stopped on flops' pins without access
 # and then at 3,479 markers (top-route-8).
 set eco_reroute_limit 300
+
+# Clock tree
+# A leaf of more than 16 sinks is split in two (see the clock stage).
+set leaf_sink_limit 16
 
 # Routing
 # Over the banks and the lanes only M6 runs east-west, and the first global route of the top overflowed there,
