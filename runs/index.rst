@@ -89,6 +89,9 @@ top-ir-3           1927d29*  mkv_top   IR est.    n/a        n/a          n/a   
 top-grt-25         1927d29*  mkv_top   grt        n/a        n/a          n/a        541       n/a    n/a             49.5%
 top-grt-26         1927d29*  mkv_top   grt        +0.1       0            +1.1       0         n/a    9,450.6         49.7%
 top-grt-27         1927d29*  mkv_top   grt        n/a        n/a          n/a        n/a       n/a    n/a             n/a
+lane-route-13      eb6a277   mkv_lane  GDS        +1.0       0            +8.4       0         0      4,172           62.1%
+lane-signoff-11    eb6a277   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
+top-route-11       eb6a277   mkv_top   route      -78.1      -2,686.2     -3.7       0         0      n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -147,3 +150,4 @@ Records
 * ``top-ir-2.rst``: the top's static drop with feed points over the bump pads (top-ir-2), where it builds, and M6 straps over the lanes' current lines (top-ir-3)
 * ``top-grt-25.rst``: port buffers in the channel, the lane master from its views and split clock leaves, with global routing over capacity at the channel's ends
 * ``top-grt-26.rst``: the port buffers spread along the channel (top-grt-26, and top-grt-27 stopped), with the straps over the lanes' lines
+* ``top-route-11.rst``: the lane rebuilt and signed off on commit eb6a277 (lane-route-13, lane-signoff-11), and the route and ECO of top-grt-26 (top-route-11)

@@ -16,45 +16,47 @@ The routed top of top-signoff-2 is in `runs/mkv_top-route.png`, power nets hidde
 
 ## Status
 
-The design is not signed off. The lane is: lane-signoff-10 (commit
-6d92299) gives SIGNOFF PASS with 29 checks passed, the lock check among
-them, on the lane that the flow now builds (lane-route-12). That lane is
-88.344 x 104.760 um, taller and narrower than before at the same area,
-with its replay files 4.32 um below the north edge and no rows in the
-channel above them, so that M4 wires can leave the gaps between the
-files. Without the channel (lane-route-10), one clock net ran 164 um
-round a file and the lane missed its port-register skew.
+The design is not signed off. The lane is: lane-signoff-11 (commit
+eb6a277) gives SIGNOFF PASS with 29 checks passed, the lock check among
+them, on the lane that this commit rebuilds from an empty folder
+(lane-route-13), which is byte for byte the lane of lane-route-12 and
+lane-signoff-10 (commit 6d92299). That lane is 88.344 x 104.760 um, with
+its replay files 4.32 um below the north edge and no rows in the channel
+above them, so that M4 wires can leave the gaps between the files.
 
-The taller lane gives the top a column of 133.272 um in a die of
-309.960 x 219.240 um (1.41:1, 67,955.6 um2). With each port's valid and
-ready pins at the middle of its span (commit c1bdffc), the top's global
-route ends at -28.0 ps SS setup on one endpoint and +7.7 ps FF hold
-(top-grt-22), its detailed route is clean after eight passes in 60
-minutes, and its ECO now routes every signal net again once it has
-changed more than 300 cells (commit 2389daa), which ended clean where the
-incremental route of top-route-8 had stopped (top-route-10). The top's
-sign-off on that layout (top-signoff-2) gives SIGNOFF FAIL: setup
--68.3 ps at SS on 14 endpoints, the worst five behind request data port
-nets, and 420
-pins over the slew limit on the request and result port nets, which
-cross a lane and a bank with no row for a buffer; hold -2.8 ps at FF on
-125 endpoints from the update inputs into bank 0; static drop 1.73% and
-1.86% against 1.4%; clock slew at TT on 82 pins; 16 unlisted scan
-crossings, which a new entry in the top's configuration now lists (a
-crossings-only run on the same layout passes, top-crossings-4); a lane
-LEF that differs from the one in the top's database;
+The top's last sign-off is still top-signoff-2 (commit 19744b0, layouts
+of top-route-10), which gives SIGNOFF FAIL: setup -68.3 ps at SS on 14
+endpoints behind the request data port nets, 420 pins over the slew
+limit on the request and result port nets, hold -2.8 ps at FF on 125
+endpoints, static drop 1.73% and 1.86% against 1.4%, clock slew at TT
+on 82 pins, a lane LEF that differs from the one in the top's database,
 and two scan outputs in the functional mode. Each is a row in
-`signoff/pending`. The record check failed too, since `runs/signoff.csv`
-held top-signoff-1's figures; a run of the checks that make them, with
-`--record` (top-record-2), has since written this layout's figures
-there. On the same layouts the own checks
-of flat skew (69.4 ps at SS), insertion, tap spread, channels, aspect,
-SLVT share, hold buffers and scan shift pass, and flat timing misses
-setup at SS by 56.0 ps and hold at FF by 1.8 ps.
+`signoff/pending`. On the same layouts the own checks of flat skew
+(69.4 ps at SS), insertion, tap spread, channels, aspect, SLVT share,
+hold buffers and scan shift pass, and flat timing misses setup at SS by
+56.0 ps and hold at FF by 1.8 ps.
+
+Commit eb6a277 changes the top in six ways, each for one of those
+misses: the request and result port buffers stand in the channel
+between the lanes at the die's edge, so that the outside driver no
+longer drives a wire over a lane and a bank; every stage reads the
+lane's routed views; clock leaves of more than 16 sinks are split; each
+lane gets M6 straps over the lines where the sign-off takes its current
+in; the feed points cover each bump pad; and the ECO repairs hold to
+20 ps. Its global route is clean at +0.1 ps SS setup and +1.1 ps FF hold
+(top-grt-26, against -28.0 ps in top-grt-22), its detailed route is
+clean after eight passes (top-route-11), and its port nets carry 9.4 fF
+at the median against 31.9 fF. The routed top still misses setup at SS,
+by 50.1 ps on 18 request data registers of lane 0's queue after the
+ECO's full reroute (SS alone loaded), since the port buffers keep the
+BUFx2 size that they were inserted at. With the lanes' current alone
+the new grid gives 0.89% of drop on VDD against 1.54% (top-ir-3), and
+the feed points over the pads alone took top-signoff-2's layout from
+1.73% to 1.54% on VDD and VSS under 1.4% (top-ir-2). No sign-off has run
+on this commit's top yet.
 
 The RTL changes after the freeze are listed in the specification,
-section RTL freeze. Each miss is a row in `signoff/pending`, with what
-has changed under it since. The table gives each target against the
+section RTL freeze. The table gives each target against the
 measured figure, with the run and the commit that made it;
 `runs/index.rst` describes every run.
 
