@@ -62,7 +62,11 @@ pin to the channel, at most about 62 um, and the port buffer drives the
 wire over the lane. Before this, the port buffers stood beside their
 loads in the column, the outside driver drove up to 72.5 fF over a lane
 and a bank, and the top's sign-off (top-signoff-2) found 420 pins over
-the 320 ps slew limit at SS and setup missed by up to 68.3 ps.
+the 320 ps slew limit at SS and setup missed by up to 68.3 ps. On the
+present layout (top-signoff-3) two port buffer inputs are still over the
+limit, by 1.5 and 5.6 ps, and setup misses by up to 93.3 ps on request
+data registers behind their port buffers, which is an open item of the
+sign-off (see the README).
 
 Lane pins
 ~~~~~~~~~

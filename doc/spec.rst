@@ -1011,6 +1011,15 @@ band, those registers missed setup by up to 43.7 ps at SS after global
 routing (top-grt-21); with the handshake pins at the middle, the stage
 ended at -28.0 ps on one request data register (top-grt-22).
 
+No row stands over a lane, so each request and result port buffer stands
+in the channel rows between the lanes, one each 1.8 um along each row
+from the die's edge, and the buffers of the pins farthest from the
+channel stand nearest the edge. The 388 buffers of an edge then take
+about 35 um of the channel. Beside their loads in the column, they left
+the outside driver a wire of up to 72.5 fF over a lane and a bank
+(top-signoff-2), and packed two cell widths apart at the channel's end
+they overflowed global routing there (top-grt-25).
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
@@ -1108,25 +1117,19 @@ one side of their wider spread. The shift is
 chosen from the lane's clock figures of its final, extracted layout, so
 that the top's registers arrive with the lanes' registers at both corners.
 
-==============================  ==========  ================  ================
-Target, at SS and FF            Limit       top-flat-2        top-grt-10
-==============================  ==========  ================  ================
-insertion delay                 595 ps      596.5, 397.1 ps   516.1, 284.7 ps
-flat skew, lanes and top        100 ps      221.2, 161.7 ps   60.0, 46.3 ps
-spread of the four taps         15 ps       6.6, 6.1 ps       1.7, 1.3 ps
-==============================  ==========  ================  ================
+==============================  ==========  ==========================
+Target, at SS and FF            Limit       top-signoff-3's layouts
+==============================  ==========  ==========================
+insertion delay                 595 ps      540.7 ps, 331.2 ps
+flat skew, lanes and top        100 ps      84.5 ps, 50.7 ps
+spread of the four taps         15 ps       5.3 ps, 4.7 ps
+==============================  ==========  ==========================
 
-The figures of top-flat-2 are measured flat on the final netlists and
-extracted parasitics of top-signoff-1 and lane-signoff-2, on the earlier
-outline and tree. There the top's registers all came after the lanes'
-(457.7 to 596.5 ps at SS against 375.4 to 455.8 ps), and their own spread
-was 139 ps. The figures of top-grt-10 are the tree stage's estimate on the
-present outline, from placement parasitics for the top and the lane's
-own clock figures of its final layout, and no routed layout has confirmed
-them yet. The top's registers there arrive at 465.5 to 511.5 ps at SS.
-Two changes brought the spread down: the request port registers no longer
-stand in the channels, where the tree reached them up to 50 ps late, and
-the top's trees take leaf clusters of 12 sinks within 25 um. The lane and
+The figures are measured flat by the project's clock-tree check on the
+final netlists and extracted parasitics of top-route-11 and the lane of
+lane-route-13 (commit eb6a277). On the same layouts the sign-off finds
+19 of the 14,401 clock pins over the 60 ps slew limit at TT, the worst
+at 64 ps on a leaf of lane 2's result buffer (top-signoff-3). The lane and
 top registers share only the root, the trunk and the centre buffer, so
 about 230 ps of each path is on separate branches, which costs about 23
 ps of hold margin on lane-to-top paths at 5% OCV.

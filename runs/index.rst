@@ -91,7 +91,9 @@ top-grt-26         1927d29*  mkv_top   grt        +0.1       0            +1.1  
 top-grt-27         1927d29*  mkv_top   grt        n/a        n/a          n/a        n/a       n/a    n/a             n/a
 lane-route-13      eb6a277   mkv_lane  GDS        +1.0       0            +8.4       0         0      4,172           62.1%
 lane-signoff-11    eb6a277   mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           62.1%
-top-route-11       eb6a277   mkv_top   route      -78.1      -2,686.2     -3.7       0         0      n/a             n/a
+top-route-11       eb6a277   mkv_top   ECO        -128.8     -964.3       +6.2       0         0      n/a             n/a
+top-signoff-3      7bc0b07   mkv_top   sign-off   -93.3      -419.7       +3.3       0         0      9,589.9         n/a
+top-record-3       7bc0b07   mkv_top   sign-off   -93.3      -419.7       +3.3       n/a       n/a    9,589.9         n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -151,3 +153,4 @@ Records
 * ``top-grt-25.rst``: port buffers in the channel, the lane master from its views and split clock leaves, with global routing over capacity at the channel's ends
 * ``top-grt-26.rst``: the port buffers spread along the channel (top-grt-26, and top-grt-27 stopped), with the straps over the lanes' lines
 * ``top-route-11.rst``: the lane rebuilt and signed off on commit eb6a277 (lane-route-13, lane-signoff-11), and the route and ECO of top-grt-26 (top-route-11)
+* ``top-signoff-3.rst``: the top's sign-off on top-route-11, with the drop, hold, scan outputs and lane LEF passing, and the chains of wire buffers behind the request port buffers

@@ -12,7 +12,7 @@ hardened lane partitions and a top, with 20 SRAM macros.
 
 ![Top on the present outline after its clock stage, with its four lanes and banks (top-grt-12)](runs/mkv_top-clock.png)
 
-The routed top of top-signoff-2 is in `runs/mkv_top-route.png`, power nets hidden: wires run north and south over the lanes along the die's west and east edges, beside the request and result pins (top-route-10).
+The routed top of top-signoff-3 is in `runs/mkv_top-route.png`, power nets hidden: wires run north and south on M7 over the lanes' outer 35 um, between the request and result pins and their port buffers in the channels (top-route-11).
 
 ## Status
 
@@ -24,36 +24,32 @@ lane-signoff-10 (commit 6d92299). That lane is 88.344 x 104.760 um, with
 its replay files 4.32 um below the north edge and no rows in the channel
 above them, so that M4 wires can leave the gaps between the files.
 
-The top's last sign-off is still top-signoff-2 (commit 19744b0, layouts
-of top-route-10), which gives SIGNOFF FAIL: setup -68.3 ps at SS on 14
-endpoints behind the request data port nets, 420 pins over the slew
-limit on the request and result port nets, hold -2.8 ps at FF on 125
-endpoints, static drop 1.73% and 1.86% against 1.4%, clock slew at TT
-on 82 pins, a lane LEF that differs from the one in the top's database,
-and two scan outputs in the functional mode. Each is a row in
-`signoff/pending`. On the same layouts the own checks of flat skew
-(69.4 ps at SS), insertion, tap spread, channels, aspect, SLVT share,
-hold buffers and scan shift pass, and flat timing misses setup at SS by
-56.0 ps and hold at FF by 1.8 ps.
+The top's sign-off on commit 7bc0b07 (layouts of top-route-11,
+top-signoff-3) gives SIGNOFF FAIL on one item: setup misses at SS by
+93.3 ps on 11 request data registers of lane 0's queue (TNS -419.7 ps).
+Two items are open, each a row in `signoff/pending`: clock slew at TT
+(64 ps against 60 ps on 19 of 14,401 pins) and data slew at SS (6 pins
+over 320 ps). DRC, LVS, gate-level simulation, crossings, hold (+3.3 ps
+at FF), static drop (0.91% on VDD and 1.09% on VSS against 1.4%), the
+lane LEF and the goals pass. The run also failed on four pending rows
+that no longer fail and on the recorded setup figure. Those rows are
+removed, and the figures are recorded again (top-record-3).
 
-Commit eb6a277 changes the top in six ways, each for one of those
-misses: the request and result port buffers stand in the channel
+Against top-signoff-2 (commit 19744b0), commit eb6a277 changes the top
+in six ways: the request and result port buffers stand in the channel
 between the lanes at the die's edge, so that the outside driver no
-longer drives a wire over a lane and a bank; every stage reads the
-lane's routed views; clock leaves of more than 16 sinks are split; each
-lane gets M6 straps over the lines where the sign-off takes its current
-in; the feed points cover each bump pad; and the ECO repairs hold to
-20 ps. Its global route is clean at +0.1 ps SS setup and +1.1 ps FF hold
-(top-grt-26, against -28.0 ps in top-grt-22), its detailed route is
-clean after eight passes (top-route-11), and its port nets carry 9.4 fF
-at the median against 31.9 fF. The routed top still misses setup at SS,
-by 50.1 ps on 18 request data registers of lane 0's queue after the
-ECO's full reroute (SS alone loaded), since the port buffers keep the
-BUFx2 size that they were inserted at. With the lanes' current alone
-the new grid gives 0.89% of drop on VDD against 1.54% (top-ir-3), and
-the feed points over the pads alone took top-signoff-2's layout from
-1.73% to 1.54% on VDD and VSS under 1.4% (top-ir-2). No sign-off has run
-on this commit's top yet.
+longer drives a wire over a lane and a bank (420 pins over the slew
+limit before, 6 now); every stage reads the lane's routed views; clock
+leaves of more than 16 sinks are split (82 pins over the clock slew
+limit before); each lane gets M6 straps over the lines where the
+sign-off takes its current in, and the feed points cover each bump pad
+(1.73% and 1.86% of drop before); and the ECO repairs hold to 20 ps
+(-2.8 ps before). Its global route is clean at +0.1 ps SS setup
+(top-grt-26), and its detailed route is clean after eight passes
+(top-route-11). The setup miss now lies behind the port buffers, which
+keep the BUFx2 size they were inserted at, and behind chains of wire
+buffers that the ECO's slew rounds left on the nets over the lane
+(`runs/top-signoff-3.rst`).
 
 The RTL changes after the freeze are listed in the specification,
 section RTL freeze. The table gives each target against the
@@ -66,25 +62,25 @@ measured figure, with the run and the commit that made it;
 | Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-10, bench (6d92299) |
 | Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-10, bench (6d92299) |
 | Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-10, bench (6d92299) |
-| Setup at SS, 1.125 GHz | no negative slack | lane +1.0 ps; top -68.3 ps on 14 endpoints (TNS -279.1 ps), the worst five behind request data port nets; flat -56.0 ps (TNS -193.2 ps), -11.9 ps across the lanes | lane-signoff-10 (6d92299); top-signoff-2 (19744b0, layouts of top-route-10); own check on top-signoff-2's layouts |
-| Hold at SS and FF | no negative slack | lane +8.4 ps at FF; top -2.8 ps at FF on 125 endpoints (upd_data into bank 0's write data); flat +11.9 ps at SS, -1.8 ps at FF (TNS -38.9 ps), +20.4 ps across the lanes | lane-signoff-10 (6d92299); top-signoff-2; own check on top-signoff-2's layouts |
-| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup met, shift hold +7.5 ps; top: ring_clk met, shift hold -2.8 ps at FF; flat shift hold +19.6 ps at SS, +9.5 ps at FF | lane-signoff-7 (f5aad78); top-signoff-2; own check on top-signoff-2's layouts |
-| Lane utilization | at least 56% | 62.10% of the core less its macros | own check on lane-route-12 (6d92299's flow) |
-| Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top 67,956 um2 | lane-signoff-10 (6d92299); top-signoff-2 (goals pass) |
-| Channels between lanes | at most 10 um | 9.72 um | own check on top-signoff-2's layout |
-| Outline aspect | about 1.4:1 (own check 1.35 to 1.45) | 1.41:1 | own check on top-signoff-2's layout |
-| SLVT share of cells | at most 28% | lane 15.39%; top 4.14% | own check on the layouts of lane-route-12 (6d92299's flow) and top-signoff-2 |
-| Clock insertion | at most 595 ps at SS and FF | flat 535.3 ps at SS, 327.3 ps at FF | own check on top-signoff-2's layouts (19744b0) |
-| Flat skew | at most 100 ps | 69.4 ps at SS, 46.0 ps at FF | own check on top-signoff-2's layouts |
-| Spread of the four taps | at most 15 ps | 2.3 ps at SS, 2.1 ps at FF | own check on top-signoff-2's layouts |
-| Hold buffers | under 10% of cell area | lane 1.74%; top 2.57% | own check on the layouts of lane-route-12 and top-signoff-2 |
-| Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 1.73% on VDD and 1.86% on VSS (misses); sum 2.24% and 2.36% (own check passes); map in `runs/mkv_top-ir.png` | lane-signoff-10 (6d92299); top-signoff-2 (19744b0) |
+| Setup at SS, 1.125 GHz | no negative slack | lane +1.0 ps; top -93.3 ps on 11 endpoints (TNS -419.7 ps), request data registers of lane 0's queue behind chains of wire buffers; flat -81.0 ps, +17.9 ps across the lanes | lane-signoff-11 (eb6a277); top-signoff-3 (7bc0b07, layouts of top-route-11); own check on top-signoff-3's layouts |
+| Hold at SS and FF | no negative slack | lane +8.4 ps at FF; top +3.3 ps at FF; flat +21.5 ps at SS, +4.2 ps at FF, +15.1 ps across the lanes | lane-signoff-11 (eb6a277); top-signoff-3; own check on top-signoff-3's layouts |
+| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup met, shift hold +7.5 ps; top: ring_clk met, shift hold +3.3 ps at FF; flat shift hold +16.4 ps at SS, +5.0 ps at FF | lane-signoff-7 (f5aad78); top-signoff-3; own check on top-signoff-3's layouts |
+| Lane utilization | at least 56% | 62.10% of the core less its macros | own check on lane-route-13 (eb6a277) |
+| Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top 67,956 um2 | lane-signoff-11 (eb6a277); top-signoff-3 (goals pass) |
+| Channels between lanes | at most 10 um | 9.72 um | own check on top-signoff-3's layout |
+| Outline aspect | about 1.4:1 (own check 1.35 to 1.45) | 1.41:1 | own check on top-signoff-3's layout |
+| SLVT share of cells | at most 28% | lane 15.39%; top 4.53% | own check on the layouts of lane-route-13 and top-signoff-3 |
+| Clock insertion | at most 595 ps at SS and FF | flat 540.7 ps at SS, 331.2 ps at FF | own check on top-signoff-3's layouts (7bc0b07) |
+| Flat skew | at most 100 ps | 84.5 ps at SS, 50.7 ps at FF | own check on top-signoff-3's layouts |
+| Spread of the four taps | at most 15 ps | 5.3 ps at SS, 4.7 ps at FF | own check on top-signoff-3's layouts |
+| Hold buffers | under 10% of cell area | lane 1.74%; top 2.77% | own check on the layouts of lane-route-13 and top-signoff-3 |
+| Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 0.91% on VDD and 1.09% on VSS (passes); map in `runs/mkv_top-ir.png` | lane-signoff-11 (eb6a277); top-signoff-3 (7bc0b07) |
 | Lane size | about 22,000 cells | 22,346 logic cells at `REFILL_SLOTS` 7 | lane synthesis of commit 442382b |
-| Top size | about 16,000 cells of its own | 45,730 cells synthesized | top-signoff-2 (19744b0); 41,915 without buffers and ties at the synthesis of commit e60effa |
+| Top size | about 16,000 cells of its own | 45,730 cells synthesized | top-signoff-3 (7bc0b07); 41,915 without buffers and ties at the synthesis of commit e60effa |
 | Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` on commit 9791b2f; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, commit 6bcb31b) |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-7 (f5aad78); signoff `--only coverage` on commit e60effa's files |
-| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top with its lanes: 31 chains, 0 wrong, 0 unknown | own checks on lane-route-9's (bbb6278) netlist and on top-signoff-2's netlists |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on crossings, macros, slack and record, open on ir, clocks and electrical; the crossings and the record figures have since passed in runs of those checks alone, and every other failing item is a row in `signoff/pending` | lane-signoff-10 (6d92299); top-signoff-2 (19744b0) |
+| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top with its lanes: 31 chains, 0 wrong, 0 unknown | own checks on lane-route-13's (eb6a277) netlist and on top-signoff-2's netlists |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on slack (setup at SS), open on clocks (TT clock slew) and electrical (6 pins over the slew limit); it also failed on macros, ir, slack and record for pending rows and recorded figures that no longer held, which are since removed and recorded (top-record-3) | lane-signoff-11 (eb6a277); top-signoff-3 (7bc0b07) |
 
 The clock-tree and flat figures come from the final netlists and
 extracted parasitics of both levels, timed flat. The top is well over the
@@ -98,13 +94,12 @@ buffer area, SLVT share, channels and aspect, clock insertion, skew and
 tap spread, scan shift, the IR budget's sum, one lane master, the
 queue-pair ordering path, the proof behind the functional scan-input
 exception), the script is under `scripts/`, and `make own-checks` runs them all on the final
-layouts. `make ir-picture` draws the top's drop map from its sign-off run. On lane-route-12's layout the lane's utilization, SLVT share and
-hold buffers pass, run one at a time (scan shift was not run on it), the four-state
-simulation passes on the RTL of commit 442382b, and the ordering path
-meets setup at SS by 141.6 ps in one cycle (`make check-order-path`). On top-signoff-2's layouts every own check
-ran one at a time (flat timing, the clock tree and the IR budget's sum
-after that sign-off run had ended); `make own-checks` as one target has
-not run on them.
+layouts. `make ir-picture` draws the top's drop map from its sign-off run. On top-signoff-3's layouts (the lane of lane-route-13),
+`make own-checks` ran as one target after that sign-off run had ended. The
+four-state simulation, SLVT share, hold buffers, utilization, channels
+and aspect and the clock tree pass, and flat timing fails on setup at SS
+(-81.0 ps). The scan shift of the lane passes.
+The results of the checks after it are in the record top-signoff-3.
 
 ## Documents
 
