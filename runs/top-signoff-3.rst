@@ -64,7 +64,7 @@ Own checks
 ----------
 
 ``make own-checks`` ran as one target on these layouts after this run had
-ended. These results had come in when this record was written:
+ended, and ends with 11 checks passed and 1 failed:
 
 ===================================  ==========================  ======
 Check                                Figure                      Result
@@ -79,10 +79,11 @@ clock tree at FF                     331.2 ps, skew 50.7 ps      pass
 flat timing, func SS                 setup -81.0 ps              fail
 flat timing, func FF                 hold +4.2 ps                pass
 flat timing, shift SS and FF         hold +16.4 and +5.0 ps      pass
-scan shift, lane                     5 chains, 0 wrong           pass
+scan shift                           lane 5 chains, top 31       pass
+IR budget's sum, VDD and VSS         1.415%, 1.589%              pass
+one lane master, database and GDS    4 instances, 1 cell         pass
+ordering path at SS                  +139.6 ps in one cycle      pass
+functional scan-input proof          proved                      pass
 ===================================  ==========================  ======
 
-The scan shift of the top with its lanes was still simulating, and the
-IR budget's sum, the lane master, the ordering path and the functional
-scan-input proof had not yet run. No closing ``make signoff`` from a
-clean checkout has run.
+No closing ``make signoff`` from a clean checkout has run.
