@@ -855,7 +855,8 @@ lane 0, 1, 2, 3               north-west R0, south-west MX, south-east R180,
                               north-east MY, each 88.344 x 104.760 um as built
                               (first plan 92 x 97 um, see `Outline as built`_)
 channel                       10 um at mid height on each side, between the north
-                              and south lanes, holds the H-tree bar and leaf buffers
+                              and south lanes, holds the request and result port
+                              buffers at the die's west and east edges
 lane to column gap            2 um
 central column                two rows of two banks at its north and south ends,
                               pin edges facing a 25 um logic strip down the middle
@@ -992,8 +993,8 @@ strip north        M7      62.8          64 nm   980       70        14%
 "Used" counts two tracks for each pin. The lane's 695 pins are 194 for
 requests, 194 for results, 16 for refill requests, 272 for fills, 4 for the
 ring, 12 for scan, 2 resets and ``ring_clk``. Its ``clk`` pin is on M5. The
-west and east edges leave out the 10 um channel, where the H-tree bar runs
-on M6. The south and north pins keep to the logic strip between the
+west and east edges leave out the 10 um channel, which holds the port
+buffers of the request and result pins. The south and north pins keep to the logic strip between the
 banks (x 123.6 to 186.4 um on the 1.41:1 outline), so that each port
 buffer stands beside its pin. Spread over the whole column, 156 of the
 south pins lay under a bank, and one update input drove 59.5 fF of wire
@@ -1079,43 +1080,154 @@ is an estimate because the macros have no power view of their own.
 Clock tree
 ----------
 
-The clk tree is an H-tree built by a script (``flow/htree.tcl`` and the
-top's clock stage in ``flow/mkv_top/clock.tcl``). The tree is mirror
-symmetric, so the four taps see the same wire and load. The script finds
-every point by query on the placed top, never by a fixed coordinate:
+The ``clk`` tree is an H-tree, built by the top's clock stage
+(``flow/mkv_top/clock.tcl`` with the procedures of ``flow/htree.tcl``). A
+root buffer at the ``clk`` pin drives a trunk to a centre buffer, and the
+centre buffer's bar feeds a leaf buffer beside each lane's ``clk`` pin and
+a branch buffer for the top's trees. The lanes are clocked by the H-tree
+alone.
 
-========  ===================================================================
-Part      How it is placed
-========  ===================================================================
-root      BUFx16f at the free row spot nearest the ``clk`` pin's top edge,
-          on the die's vertical axis
-trunk     the root's net, up the logic strip on M7 to the centre buffer
-centre    BUFx24 at the free spot nearest the die centre
-bars      the centre buffer's net, along both channels on M6
-leaves    BUFx8 in the channel beside each lane's ``clk`` pin, the west
-          leaf first and the east leaf on the mirror spot of the vertical
-          axis, so that each pair is placed together
-branch    a second BUFx24 at the centre drives the top's own trees, so that
-          their wire stays off the bars
-pads      BUFx4 pads in front of each gated branch bring the top's branches
-          to one mean, and pads behind the branch buffer or in front of
-          every leaf shift the top against the lanes
-========  ===================================================================
+The stage finds every point by query on the placed top, never by a fixed
+coordinate. A cell's spot is the row site nearest the wanted point at which
+the cell overlaps no fixed cell, searched within 60 sites of the point along
+the 20 rows nearest it (40 for clock gates and pads). Placed logic does not
+block a spot. The H-tree's buffers, the top's two roots, the clock gates at
+the centre and the pads of steps 1 and 3 below are fixed, and the detailed
+placement at the end of the stage legalizes the other cells around them.
 
-The tree's nets above the leaves take three times the minimum width and
-four times the minimum spacing on M6 and M7, and the minimum width at
-double spacing on M4 and M5. The top's free registers and every clock gate
-get trees of their own from the branch buffer, built by the tree builder
-with leaf clusters of at most 12 sinks within 25 um, and each SRAM clock
-pin hangs on the nearest leaf of the free registers' tree. The tree
-builder keeps those clusters on the free registers' tree, but left leaves
-of up to 24 sinks on the gated trees, and at TT the clock pins behind
-those of 18 to 24 sinks saw up to 78.8 ps of slew against 60 ps
-(top-signoff-2). Each leaf of more than 16 sinks is therefore split in
-two, with a second buffer of its master driving the half of its sinks on
-one side of their wider spread. The shift is
-chosen from the lane's clock figures of its final, extracted layout, so
-that the top's registers arrive with the lanes' registers at both corners.
+=======  ==========================  ====================================================
+Part     Cell or net                 Place and connection
+=======  ==========================  ====================================================
+root     ``clkbuf_htree_root``       BUFx16f at the free spot nearest the die's vertical
+                                     axis at the height of the ``clk`` pin's top edge
+                                     (the south midpoint)
+trunk    ``clknet_htree_trunk``      from the root to the centre buffer
+centre   ``clkbuf_htree_centre``     BUFx24 at the free spot nearest the die centre
+bar      ``clknet_htree_bar``        from the centre buffer to the four leaves and the
+                                     branch buffer
+leaves   ``clkbuf_htree_<lane>``     BUFx8 beside each lane's ``clk`` pin, in mirror pairs
+                                     about the vertical axis, each driving
+                                     ``clknet_htree_<lane>`` to its lane's pin
+branch   ``clkbuf_htree_branch``     BUFx24 at the free spot nearest the die centre,
+                                     driving ``clknet_htree_branch`` to the roots of the
+                                     top's trees
+=======  ==========================  ====================================================
+
+For each lane west of the axis, the stage finds the lane whose ``clk`` pin
+mirrors its pin about the axis, and it stops with an error if there is none.
+The west leaf takes the free spot nearest its lane's pin whose mirror image
+is free too, and the east leaf takes that mirror image in the mirrored
+orientation, so each pair sees the same bar and stub. A leaf is a BUFx8
+because the lane's constraints put that cell on its clock ports and sign-off
+takes no larger driver there. The branch buffer keeps the wire of the top's
+trees off the bar, so that the four taps see the same load. The router
+chooses each clock net's layers among M4 to M7, and the stage assigns no
+layer to the trunk or the bar.
+
+The top's trees are built before the H-tree. The stage takes the lanes' and
+the banks' clock pins off ``clk`` and resizes each clock gate from ICGx1 to
+ICGx4, because the smallest gate adds about 100 ps and a 270 ps slew at SS
+in front of its branch. Two BUFx16f roots are fixed at the free spots
+nearest the die centre. ``clkbuf_registers`` drives ``clknet_registers`` to
+the remaining clock pins on ``clk`` (the free registers), and
+``clkbuf_gates`` drives ``clknet_gates`` to the clock gates. The gates are
+fixed at the free spots nearest a point 6 um north of the die centre, so
+that each gated tree starts there. The result ports' gates
+(``u_merge.g_port*``) stay where they were placed, beside their registers
+at the east edge.
+
+The tree builder then builds a separate tree on ``clknet_registers``,
+``clknet_gates``, the output net of each clock gate and ``ring_clk``. It
+clusters leaves of at most 12 sinks within 25 um, buffers with BUFx4, BUFx8
+and BUFx12 below a BUFx12 root, repairs the clock nets and applies no wire
+rule. The tree builder keeps those clusters on the free registers' tree, but
+left leaves of up to 24 sinks on the gated trees, and at TT the clock pins
+behind those of 18 to 24 sinks saw up to 78.8 ps of slew against 60 ps
+(top-signoff-2). Each leaf of more than 16 sinks (``leaf_sink_limit`` in the
+top's settings) is therefore split in two.
+A leaf here is a clock net that a buffer drives and that feeds at least one
+cell other than a buffer, in any of the top's trees. Its sinks are sorted
+along their wider spread and cut at the median. A copy of the leaf's buffer
+(``<buffer>_split``, driving ``<net>_split``) on the same input net takes
+the east or north half, and each of the two buffers moves to the centre of
+its half.
+
+Each bank's clock pin then gets a BUFx12 (``clkbuf_<n>_macro``) on the
+input net of the nearest leaf of the free registers' tree, measured from the
+pin to the leaf's buffer. The banks are hung on the register tree because
+the tree builder would give them a macro tree clocked well apart from the
+registers. The buffer stands 2 um outside the bank's west or east edge, on
+the side nearer the pin, at the pin's height.
+
+The ``ring_clk`` tree is the tree builder's, with the same settings, and it
+also reaches the lanes' ``ring_clk`` pins. Its few sinks spread from the
+ring node at the north edge to the lanes' reset registers, and the tree
+builder can hang a lone sink on a leaf across the die. After the crowded
+leaves are split, each sink more than 60 um (Manhattan distance) from its
+leaf buffer's input pin is therefore clocked through a chain of BUFx8 from
+the leaf's input net (``clkbuf_far_<n>_<m>``). The chain has one buffer for
+each 60 um of that distance or part of it, spaced along the straight line
+from the leaf, and the last stands beside the sink. The ``ring_clk`` tree is asynchronous
+to ``clk``, and it is neither balanced against it nor given a wire rule.
+
+Once the tree is balanced, the stage gives the rule ``htree_double`` to the
+four leaf nets and to each net below the root that feeds buffers alone. The
+search passes through buffers but not through clock gates, so the rule
+covers the trunk, the bar, the branch net, the upper levels of the free
+registers' tree and the pad chains among them, and none of the gated trees.
+The rule takes three times the minimum width and four times the minimum
+spacing on M6 and M7, and the minimum width at double spacing on M4 and M5.
+The deck forbids a width of an even multiple of the minimum on M4 to M7,
+and the rule is refused with one. A wider wire on M4 or M5 left Rect Only
+markers at vias and pins. Four
+times the minimum spacing keeps signal wires 128 nm from the wide wires,
+because the detailed router reads a routed wire back at the layer's 32 nm
+width and would otherwise place them inside the 72 nm that the deck wants
+beside a wider wire.
+
+The stage balances the tree with propagated clocks and placement estimates
+of the wires, from the late arrival at SS and the early arrival at FF, in
+four steps:
+
+1. Each branch of the top's ``clk`` registers, below a clock gate or below
+   ``clkbuf_registers``, is brought to the latest branch's mean arrival at
+   SS by pads in front of its root (BUFx4, fixed beside the root,
+   ``clkbuf_gate_<n>_pad_<m>``). Each of four passes corrects a branch's
+   pad count by its remaining difference over the delay that its pads have
+   shown (25 ps before the first). This runs with the H-tree in place,
+   because the slews at the roots differ without it.
+2. Each top register more than 85 ps ahead of the latest gets pads on its
+   clock pin (BUFx4, ``clkbuf_pin_<n>_pad_<m>``), counted at 25 ps each,
+   enough to bring it within 85 ps without passing the latest. This leaves
+   15 ps of the flat skew limit to spare. These pads are placed, not fixed,
+   because pads fixed beside their registers left cells with no legal site.
+3. Pads (BUFx4) shift the top's registers against the lanes. A positive
+   shift puts that many pads between the branch buffer and the top's roots
+   at the die centre (``clkbuf_htree_pad_<n>``), and a negative one puts as
+   many in front of each leaf (``clkbuf_htree_<lane>_pad_<n>``), in mirror
+   pairs like the leaves. From no shift, each step moves by the late error
+   over the measured delay of a pad (20 ps before it is measured). The late
+   error is the top registers' mean less the taps' mean and the lane's mean
+   insertion. Of at most six shifts tried, the stage keeps the one whose
+   worse flat skew at SS and FF is least, and a shift over the insertion
+   limit in the table below only if every shift tried is over it.
+4. Each top register on a port path that arrives more than 30 ps ahead of
+   the top's mean at SS gets pads on its clock pin, counted as in step 2,
+   to come within 30 ps. Port budgets count from that mean, and sign-off
+   holds each port register within 5% of the period (44.4 ps) of it, so the
+   30 ps leave 14 ps for the difference between these estimates and the
+   routed tree. A pad cannot make a register earlier, so the port registers
+   more than 30 ps after the mean are only listed in the stage's log.
+
+In step 3 the lane's figures are its registers' clock arrivals on its
+final, extracted layout, from the lane's final summary. The flat clock's
+latest arrival is the latest tap plus the lane's latest register, or the
+top's latest register if that is later, and its earliest arrival is found
+the same way. The flat skew is their difference, and the flat insertion
+delay is the latest arrival at SS. The stage's summary report gives each tap's arrival, the
+spread of the four taps, the ranges of the top's registers and the banks,
+the kept shift, the flat estimates and the ranges of the ``ring_clk`` taps
+and registers, at SS and FF.
 
 ==============================  ==========  ==========================
 Target, at SS and FF            Limit       top-signoff-3's layouts

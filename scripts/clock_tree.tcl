@@ -36,6 +36,13 @@ lassign [lindex $arrivals end] late_pin late
 puts [format "%s: %d registers on %s, earliest %.1f ps at %s, latest %.1f ps at %s" \
   $check_name [llength $arrivals] $clock $early $early_pin $late $late_pin]
 
+# Report the worst slew at the registers' clock pins
+set slews [lsort -real -index 1 [lmap entry $arrivals {
+  list [lindex $entry 0] [get_property [get_pins [lindex $entry 0]] slew_max]
+}]]
+lassign [lindex $slews end] slow_pin slow
+puts [format "%s: worst clock slew %.1f ps at %s" $check_name $slow $slow_pin]
+
 # Split the registers between the top and each lane
 foreach part [concat top $lanes] {
   dict set parts $part {}
