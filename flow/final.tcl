@@ -2,7 +2,12 @@
 
 source flow/common.tcl
 read_views $corners
-read_db $out/5_3_eco.odb
+# A level whose flow ends in a later ECO names its database
+if {[info exists ::env(FLOW_FINAL_DB)]} {
+  read_db $out/$::env(FLOW_FINAL_DB)
+} else {
+  read_db $out/5_3_eco.odb
+}
 set_wire_parasitics
 
 # Write the layout ahead of extraction, which drops the router's patches

@@ -19,7 +19,7 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-stitch lane-tree lane-clock lane-grt
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco top-path-eco
 .PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative top-bank-tracks-negative
 
 $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
@@ -135,8 +135,13 @@ top-eco: top-route
 	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 	@cat $(TOP_OUT)/reports/eco_summary.txt
 
-top-final: top-eco
-	$(call openroad_stage,mkv_top,$(TOP_OUT),final.tcl,6_final.odb,flow/picture.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+# The path ECO reads the timing ECO's procedures from its script
+top-path-eco: top-eco
+	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/eco.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	@cat $(TOP_OUT)/reports/path_eco_summary.txt
+
+top-final: top-path-eco
+	$(call openroad_stage,mkv_top,$(TOP_OUT),final.tcl,6_final.odb,flow/picture.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_4_path_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_FINAL_DB=5_4_path_eco.odb)
 
 top-gds: top-final lane-gds
 	$(call openroad_stage,mkv_top,$(TOP_OUT),gds.tcl,6_final.gds,$(TOP_OUT)/6_final.def $(LANE_OUT)/6_final.gds $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
