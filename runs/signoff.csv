@@ -30,17 +30,17 @@ mkv_top,bench_random_qp_hits_per_cycle_x1000,1982
 mkv_top,bench_random_qp_loss_permille,8
 mkv_top,bench_random_qp_ready_low_permille,8
 mkv_top,bench_refill_latency_cycles,6
-mkv_top,cell_area_um2,9589.94
+mkv_top,cell_area_um2,9580.5
 mkv_top,core_area_um2,67385.3
 mkv_top,die_area_um2,67955.6
 mkv_top,excepted_endpoints,224
 mkv_top,exceptions,15
 mkv_top,hit_throughput_gchecks_per_s,2.25225
-mkv_top,hold_slack_ns,0.00326
+mkv_top,hold_slack_ns,0.003626
 mkv_top,max_delays_ns,10.888
 mkv_top,period_ns,0.888
 mkv_top,power_mw,249.773
-mkv_top,setup_slack_ns,-0.093259
+mkv_top,setup_slack_ns,0.001586
 mkv_top,synth_cells,45730
 mkv_top,timed_endpoints,64494
 mkv_top,wire_length_um,950695
