@@ -63,10 +63,8 @@ wire over the lane. Before this, the port buffers stood beside their
 loads in the column, the outside driver drove up to 72.5 fF over a lane
 and a bank, and the top's sign-off (top-signoff-2) found 420 pins over
 the 320 ps slew limit at SS and setup missed by up to 68.3 ps. On the
-present layout (top-signoff-3) two port buffer inputs are still over the
-limit, by 1.5 and 5.6 ps, and setup misses by up to 93.3 ps on request
-data registers behind their port buffers, which is an open item of the
-sign-off (see the README).
+present layout (top-signoff-4) no pin is over the limit, the worst
+data slew at SS is 308.9 ps, and setup at SS is met by 1.6 ps.
 
 Lane pins
 ~~~~~~~~~
@@ -443,10 +441,12 @@ File                       Use                                               Wri
 ``SHA256SUMS``             checksum of every file above                      ``handoff``
 =========================  ================================================  ===============================
 
-The lane's files come from run lane-route-8, whose layout has been rebuilt
-unchanged at every later commit. No top run on the present outline has
-reached its final stage yet (top-route-4 was stopped in detailed routing),
-so ``make handoff`` builds the top's files afresh from the checkout.
+The files of release 1.0 were built by ``make handoff`` in a fresh clone
+of commit 3c063e7, after its closing ``make signoff`` (top-closing-1). The
+lane's files come from the layout of lane-route-13 and the top's from
+top-eco-3 with its final and GDS stages. The target found every stage up
+to date and took under three minutes, most of it for the TT and FF
+extractions.
 
 The stream is the output of the ``top-gds`` stage, not a second merge.
 That stage streams the top DEF together with the standard cell GDS and the

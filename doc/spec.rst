@@ -1230,18 +1230,21 @@ the kept shift, the flat estimates and the ranges of the ``ring_clk`` taps
 and registers, at SS and FF.
 
 ==============================  ==========  ==========================
-Target, at SS and FF            Limit       top-signoff-3's layouts
+Target, at SS and FF            Limit       top-closing-1's layouts
 ==============================  ==========  ==========================
-insertion delay                 595 ps      540.7 ps, 331.2 ps
+insertion delay                 595 ps      540.8 ps, 331.3 ps
 flat skew, lanes and top        100 ps      84.5 ps, 50.7 ps
-spread of the four taps         15 ps       5.3 ps, 4.7 ps
+spread of the four taps         15 ps       6.1 ps, 5.4 ps
+worst register clock slew       none        67.8 ps, 63.8 ps
 ==============================  ==========  ==========================
 
 The figures are measured flat by the project's clock-tree check on the
-final netlists and extracted parasitics of top-route-11 and the lane of
-lane-route-13 (commit eb6a277). On the same layouts the sign-off finds
-19 of the 14,401 clock pins over the 60 ps slew limit at TT, the worst
-at 64 ps on a leaf of lane 2's result buffer (top-signoff-3). The lane and
+final netlists and extracted parasitics of top-eco-3 and the lane of
+lane-route-13, in the closing ``make signoff`` of commit 3c063e7. On the
+same layouts the sign-off finds 19 of the 14,401 clock pins over its 60
+ps slew limit at TT, the worst at 64 ps on a leaf of lane 2's result
+buffer. That leaf's buffer stands 38 um from the centre of its 16 sinks,
+so the slew comes from the wire. The lane and
 top registers share only the root, the trunk and the centre buffer, so
 about 230 ps of each path is on separate branches, which costs about 23
 ps of hold margin on lane-to-top paths at 5% OCV.

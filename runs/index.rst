@@ -94,6 +94,12 @@ lane-signoff-11    eb6a277   mkv_lane  sign-off   +1.0       0            +8.4  
 top-route-11       eb6a277   mkv_top   ECO        -128.8     -964.3       +6.2       0         0      n/a             n/a
 top-signoff-3      7bc0b07   mkv_top   sign-off   -93.3      -419.7       +3.3       0         0      9,589.9         n/a
 top-record-3       7bc0b07   mkv_top   sign-off   -93.3      -419.7       +3.3       n/a       n/a    9,589.9         n/a
+top-eco-1          4aa6db8*  mkv_top   path ECO   -2.1       -2.1         +6.2       0         0      n/a             n/a
+top-eco-2          4aa6db8*  mkv_top   path ECO   n/a        n/a          n/a        0         15     n/a             n/a
+top-eco-3          88138c4   mkv_top   path ECO   +1.3       0            +6.2       0         0      n/a             n/a
+top-signoff-4      88138c4   mkv_top   sign-off   +1.6       0            +3.6       0         0      9,580.5         n/a
+top-record-4       88138c4*  mkv_top   sign-off   +1.6       0            +3.6       n/a       n/a    9,580.5         n/a
+top-closing-1      3c063e7   both      sign-off   +1.6       0            +3.6       0         0      9,580.5         n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -154,3 +160,4 @@ Records
 * ``top-grt-26.rst``: the port buffers spread along the channel (top-grt-26, and top-grt-27 stopped), with the straps over the lanes' lines
 * ``top-route-11.rst``: the lane rebuilt and signed off on commit eb6a277 (lane-route-13, lane-signoff-11), and the route and ECO of top-grt-26 (top-route-11)
 * ``top-signoff-3.rst``: the top's sign-off on top-route-11, with the drop, hold, scan outputs and lane LEF passing, and the chains of wire buffers behind the request port buffers
+* ``top-eco-3.rst``: the path ECO stage after the timing ECO, which removes the chains of wire buffers behind the request port buffers (top-eco-1 to -3), the top's sign-off on its layout (top-signoff-4, top-record-4) and the closing ``make signoff`` (top-closing-1)
