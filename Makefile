@@ -41,11 +41,12 @@ ci: test
 
 # Whole sign-off: every level to GDS, the sign-off command on the lane and then the top, then the project's own checks.
 # The top's bump feed points in its configuration must be those that its power grid stage wrote.
-# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+# Each step runs even when an earlier one fails, and the target fails at the end if any did. The sign-off command
+# runs with --release, under which an open item fails, so the target passes only where every level gives SIGNOFF PASS.
 signoff: lane-gds lane-views top-gds
 	@failed=0; \
-	$(SIGNOFF) run signoff/mkv_lane.toml -j 8 || failed=1; \
+	$(SIGNOFF) run signoff/mkv_lane.toml -j 8 --release || failed=1; \
 	$(PYTHON) scripts/power_sources.py --written $(TOP_OUT)/power_sources.toml --config signoff/mkv_top.toml || failed=1; \
-	$(SIGNOFF) run signoff/mkv_top.toml -j 8 || failed=1; \
+	$(SIGNOFF) run signoff/mkv_top.toml -j 8 --release || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	test $$failed -eq 0

@@ -7,6 +7,8 @@
 source flow/common.tcl
 read_views $corners
 read_db $out/5_2_route.odb
+# The router's markers of this stage; the path ECO, which uses its procedures, sets its own file
+set ::eco_drc_report $out/reports/eco_drc.rpt
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 apply_dont_use
@@ -262,7 +264,7 @@ proc reroute_changes {cells marker_file} {
     puts "ECO unrouted $rerouted nets, every signal net among them"
     set_layer_adjustments
     global_route -allow_congestion
-    detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+    detailed_route -output_drc $::eco_drc_report -droute_end_iter 24 -verbose 1
   } else {
     puts "ECO unrouted $rerouted nets"
   }
@@ -279,7 +281,7 @@ proc reroute_changes {cells marker_file} {
 proc route_touched {} {
   set limit [expr {[info exists ::eco_reroute_limit] ? 3 : 6}]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $::eco_drc_report -droute_end_iter 24 -verbose 1} message]} {
       break
     }
     if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} [exec tail -n 40 $::env(FLOW_LOG)] -> cell]} {
@@ -389,5 +391,5 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $out/reports/eco_setup_ends.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $out/reports/eco_hold_ends.txt
 if {$violations && $::env(FLOW_STRICT)} {
-  error "$violations routing violations after the ECO, listed in $out/reports/eco_drc.rpt"
+  error "$violations routing violations after the ECO, listed in $::eco_drc_report"
 }

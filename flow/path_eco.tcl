@@ -27,6 +27,8 @@ proc source_procs {file names} {
   }
 }
 source_procs flow/eco.tcl {time_extracted cell_places reroute_changes route_touched unroute_signal_nets unroute_cell}
+# The router's markers of this stage, apart from the timing ECO's
+set ::eco_drc_report $out/reports/path_eco_drc.rpt
 
 # Settings
 # The timing ECO's slew rounds buffer the long nets from the request port buffers to the request queues along their
@@ -293,5 +295,5 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $out/reports/path_eco_setup_ends.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $out/reports/path_eco_hold_ends.txt
 if {$violations && $::env(FLOW_STRICT)} {
-  error "$violations routing violations after the path ECO, listed in $out/reports/eco_drc.rpt"
+  error "$violations routing violations after the path ECO, listed in $::eco_drc_report"
 }

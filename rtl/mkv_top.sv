@@ -53,9 +53,9 @@ module mkv_top
   // entries hold ready low in under 1% of cycles of such a load, and four in
   // about 7%.
   localparam int QUEUE_DEPTH = 6;
-
-  logic                            top_rst_n;
-  logic                            top_ring_rst_n;
+  // Kept, so that synthesis names the two reset registers after these wires.
+  (* keep *) logic                 top_rst_n;
+  (* keep *) logic                 top_ring_rst_n;
   logic [LANES-1:0]                lane_rst_n;
   logic [LANES-1:0]                lane_ring_rst_n;
 

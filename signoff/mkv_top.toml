@@ -57,10 +57,11 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both reset pins pass two-stage synchronizers without asynchronous clear in their own domain"
 
-# Flattening names the top_rst_n register of mkv_reset_ctrl after one of its loads, the reset input of bank 0
+# The top's wires top_rst_n and top_ring_rst_n carry a keep attribute, so that synthesis names the two reset
+# registers of mkv_reset_ctrl after them rather than after one of their loads
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_bank[0].u_bank.rst_n_reg", "top_ring_rst_n_reg"]
+from = ["top_rst_n_reg", "top_ring_rst_n_reg"]
 to = ["u_ring_node.u_reset.u_clk_rst_sync.meta_reg", "u_ring_node.u_reset.u_ring_rst_sync.meta_reg"]
 reason = "top_rst_n and top_ring_rst_n, the reset registers of mkv_reset_ctrl, each enter the other domain only through a two-stage mkv_sync in the top node's mkv_cross_reset, which holds both ends of the status crossing in reset. The resets run of the bench (+test=resets) asserts each reset alone and both in every ring cycle of a transfer."
 
