@@ -465,6 +465,17 @@ extracts the final database of each level again with the same rules, in
 the flow's extraction session, so the three files of a level are one
 extraction repeated. The target does not compare them.
 
+The lane's parasitics hold 32 nets that the context cache macro
+(``u_cache.u_macro``) drives and no cell reads: ``rd_out[191:168]`` and
+``rd_out[255:248]``. They carry the two reserved fields of the context
+format (*Interface of the memory key validation block*, section Context
+format), which the lane stores and never reads. Synthesis removes the
+registers that would take them, so each of those macro outputs ends in an
+unloaded net, and a tool that lists unloaded nets shows these 32. In the
+lane's final netlist every other output of its macros (the cache's other
+224 read bits and the 64 read bits of each of the three replay register
+files) has a load.
+
 The constraint files are Tcl that the flow sources. They read the sign-off
 command's SDC procedures (``/opt/signoff/sdc.tcl``), set propagated clocks
 once ``clock_tree_built`` is set, and count every port budget from the

@@ -1140,17 +1140,74 @@ The tree builder then builds a separate tree on ``clknet_registers``,
 ``clknet_gates``, the output net of each clock gate and ``ring_clk``. It
 clusters leaves of at most 12 sinks within 25 um, buffers with BUFx4, BUFx8
 and BUFx12 below a BUFx12 root, repairs the clock nets and applies no wire
-rule. The tree builder keeps those clusters on the free registers' tree, but
-left leaves of up to 24 sinks on the gated trees, and at TT the clock pins
-behind those of 18 to 24 sinks saw up to 78.8 ps of slew against 60 ps
-(top-signoff-2). Each leaf of more than 16 sinks (``leaf_sink_limit`` in the
-top's settings) is therefore split in two.
-A leaf here is a clock net that a buffer drives and that feeds at least one
-cell other than a buffer, in any of the top's trees. Its sinks are sorted
-along their wider spread and cut at the median. A copy of the leaf's buffer
-(``<buffer>_split``, driving ``<net>_split``) on the same input net takes
-the east or north half, and each of the two buffers moves to the centre of
-its half.
+rule.
+
+The stage then places every leaf of the ``clk`` trees itself, by this
+rule:
+
+=================  ==========================================================
+Item               Rule
+=================  ==========================================================
+sinks per leaf     at most 16 (``leaf_sink_limit`` in the top's settings)
+leaf span          at most 25 um on each side of the box round the leaf's
+                   sinks (``leaf_span``), the tree builder's own cluster
+                   diameter
+leaf driver        BUFx12 (``leaf_master``), fixed at the free spot nearest
+                   the centre of its sinks
+=================  ==========================================================
+
+A leaf here is a clock net below ``clknet_registers`` or ``clknet_gates``,
+through buffers and clock gates, that feeds at least one cell other than a
+buffer. The tree builder places a leaf's buffer where its own tree
+branches, not where the leaf's sinks are. On the gated trees it left leaves
+of 16 sinks spread over up to 38 um with their BUFx12 35 to 38 um from the
+sinks' centre, and at TT their far sinks saw 64 ps of slew against 60 ps
+(top-signoff-4). The slew came from the leaf's wire, since a BUFx24 in the
+same place left it over the limit (top-eco-1).
+
+The leaf's sinks are sorted along their wider spread and cut at the median
+until each part has at most 16 sinks within 25 um on each side. The leaf's
+buffer takes one part, and a copy on the same input net
+(``<buffer>_part<n>``, driving ``<net>_part<n>``) takes each other part.
+Each buffer becomes a BUFx12 and is fixed at the free spot nearest its
+part's centre, so that no sink lies more than about 25 um (Manhattan
+distance) from its driver. A leaf that a clock gate drives keeps the gate,
+which then feeds a new buffer for each part, unless the gate stands within
+12.5 um of its sinks' centre and the sinks need no cut. A fixed buffer, a
+tree's root, is left as it is. The cut parts all load the leaf's input net.
+A placed buffer that then drives more than 16 of them becomes a BUFx24,
+because on a gated tree of 192 registers a BUFx12 fed 45 parts with 133 ps
+of slew at TT on their inputs (top-grt-28, first tree).
+
+The clock gates stay fixed just north of the die centre. Each gate
+clocks 191 to 266 registers, whose centre lies 16 to 106 um from the die
+centre. With every gate fixed where the placer had put it instead, beside
+its enable logic, the gates' own tree spread over the column, the top
+registers' mean arrival at SS rose by 45 ps, and the flat insertion
+estimate reached 592.6 ps against the 595 ps limit (top-grt-28, trial
+tree). With the gates at the centre the estimate is 551 ps.
+
+Before any detailed route, the flow reads the clock-pin slew at TT, which
+the stages do not load, in a session of its own
+(``flow/clock_slew.tcl``). It finds every input pin on a net of the
+``clk`` and ``ring_clk`` trees, through buffers, inverters and clock gates
+from the clock port, and judges the flip-flops' clock pins, the 14,401
+pins that sign-off's limit counts. The pins of the clock gates, the banks
+and the lanes and the inputs of the tree's buffers are listed apart.
+After the clock stage it prints the figures on the placement estimates,
+and after global routing it stops the flow unless no flip-flop's clock
+pin is over 54 ps (``slew_estimate_limit``) on global routing's
+estimates. The 6 ps below sign-off's 60 ps leave room for what the
+detailed route and its extraction add, which was about 4 ps on release
+1.0's layout. ``make top-clock-slew-negative`` moves the leaf buffer of
+the most flip-flops 80 um away and sees the check fail.
+
+Each lane's ``ring_clk`` pin lies on its east edge, where the channel
+holds no rows and a bank stands beyond it. The last buffer of its chain
+therefore stands 38 um from the pin, and the placement estimate gives the
+pin 68.8 ps at TT (top-grt-28). A BUFx24 there still gave 62 ps in the
+estimate, since the wire sets the slew, so the chain keeps the BUFx8 that
+the lane's constraints assume.
 
 Each bank's clock pin then gets a BUFx12 (``clkbuf_<n>_macro``) on the
 input net of the nearest leaf of the free registers' tree, measured from the
@@ -1167,7 +1224,11 @@ leaves are split, each sink more than 60 um (Manhattan distance) from its
 leaf buffer's input pin is therefore clocked through a chain of BUFx8 from
 the leaf's input net (``clkbuf_far_<n>_<m>``). The chain has one buffer for
 each 60 um of that distance or part of it, spaced along the straight line
-from the leaf, and the last stands beside the sink. The ``ring_clk`` tree is asynchronous
+from the leaf, and the last stands beside the sink. Each buffer takes the
+free spot nearest its point in any row. The lanes' ``ring_clk`` pins face
+a channel without rows, and a search only among rows that span the pin's
+x put the last buffer 63 um south of the pin, with 114 ps of slew at TT
+at the pin (top-grt-28, first tree). The ``ring_clk`` tree is asynchronous
 to ``clk``, and it is neither balanced against it nor given a wire rule.
 
 Once the tree is balanced, the stage gives the rule ``htree_double`` to the

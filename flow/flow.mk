@@ -21,6 +21,7 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco top-path-eco
 .PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative top-bank-tracks-negative
+.PHONY: top-clock-slew-negative
 
 $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
 	@mkdir -p $(dir $@)
@@ -38,6 +39,16 @@ define openroad_stage
 	@$(STAGE) $(2)/.$(basename $(4))$(if $(filter %.gds,$(4)),_gds).stamp $(2)/logs/$(basename $(4))$(if $(filter %.gds,$(4)),_gds).log $(2)/$(4) \
 	  flow/$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl $(5) -- \
 	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_STRICT=$(FLOW_STRICT) $(if $(6),$(6) )$(OPENROAD) -no_init -exit flow/$(3)
+endef
+
+# Check the top's clock-pin slew at TT on a stage's database (flow/clock_slew.tcl)
+# Arguments: database, parasitics (placement or global_routing), 1 to fail over the level's estimate limit
+define clock_slew_check
+	@$(STAGE) $(TOP_OUT)/.clock_slew_$(basename $(1)).stamp $(TOP_OUT)/logs/clock_slew_$(basename $(1)).log $(TOP_OUT)/reports/clock_slew_tt_$(basename $(1)).txt \
+	  flow/clock_slew.tcl $(FLOW_COMMON) flow/mkv_top/setup.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/$(1) $(LANE_OUT)/views/mkv_lane_TT.lib -- \
+	  env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_SLEW_DB=$(1) FLOW_SLEW_PARASITICS=$(2) FLOW_SLEW_ENFORCE=$(3) \
+	  $(OPENROAD) -no_init -exit flow/clock_slew.tcl
+	@head -n 2 $(TOP_OUT)/reports/clock_slew_tt_$(basename $(1)).txt
 endef
 
 # Lane
@@ -97,6 +108,8 @@ lane-check: lane-place
 	env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
 # Top, with the lane as a black box in synthesis and as its routed views from scan insertion on
+# The clock stage prints the clock-pin slew at TT on its estimates, and global routing stops there unless it is
+# under the limit of the top's settings, so that no detailed route starts with a clock slew over sign-off's limit.
 top-synth: $(RTL_LIST)
 	@$(STAGE) $(TOP_OUT)/.1_synth.stamp $(TOP_OUT)/logs/1_synth.log $(TOP_OUT)/1_synth.v \
 	  flow/synth.tcl flow/platform.tcl flow/mkv_top/setup.tcl $(RTL_LIST) $(RTL_FILES) -- \
@@ -124,9 +137,11 @@ top-tree: top-stitch lane-views
 
 top-clock: top-tree
 	$(call openroad_stage,mkv_top,$(TOP_OUT),clock.tcl,5_clock.odb,flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_2_tree.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call clock_slew_check,5_clock.odb,placement,0)
 
 top-grt: top-clock
 	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call clock_slew_check,5_1_grt.odb,global_routing,1)
 
 top-route: top-grt
 	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
@@ -166,6 +181,21 @@ flow-negative-test: lane-place
 	  echo "flow-negative-test: check_floorplan passed a lane with a pin on the wrong edge" >&2; exit 1; \
 	else \
 	  echo "flow-negative-test: check_floorplan failed on the moved pin, as it must"; \
+	fi
+
+# The top's clock-slew check, seen to fail on a leaf buffer moved 80 um from its sinks (it runs after global routing)
+top-clock-slew-negative: top-grt
+	env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) $(OPENROAD) -no_init -exit tests/cases/clock_leaf_far.tcl
+	@if env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_SLEW_DB=negative/far_leaf.odb \
+	    FLOW_SLEW_PARASITICS=placement FLOW_SLEW_ENFORCE=1 $(OPENROAD) -no_init -exit flow/clock_slew.tcl \
+	    > $(TOP_OUT)/logs/clock_slew_negative.log 2>&1; then \
+	  echo "top-clock-slew-negative: the clock-slew check passed a leaf far from its sinks" >&2; exit 1; \
+	elif grep -q 'clock pins over' $(TOP_OUT)/logs/clock_slew_negative.log; then \
+	  grep -m1 'clock pins over' $(TOP_OUT)/logs/clock_slew_negative.log; \
+	  echo "top-clock-slew-negative: the clock-slew check failed on the far leaf, as it must"; \
+	else \
+	  tail -n 5 $(TOP_OUT)/logs/clock_slew_negative.log >&2; \
+	  echo "top-clock-slew-negative: the clock-slew check stopped without judging the far leaf" >&2; exit 1; \
 	fi
 
 # The top's pin-to-strap check, seen to fail on a pin moved onto a strap (it runs inside the top's pdn stage)

@@ -52,7 +52,8 @@ if {[file exists $out/reports/congestion.rpt] && [file size $out/reports/congest
 # Repair with global-route parasitics
 # The resizer reroutes the nets that it changes, and legalization moves are rerouted incrementally, so the guides
 # stay those that the repair was timed on. Hold is repaired with both corners loaded, and with the scan enable freed
-# as at the tree, since the inputs' hold misses at the fast corner show only on routed clock wires.
+# as at the tree, since the inputs' hold misses at the fast corner show only on routed clock wires. A level may set
+# grt_hold_margin to repair hold here with more room than at the tree.
 estimate_parasitics -global_routing
 foreach corner $corners {
   report_slack global_route $corner
@@ -60,7 +61,7 @@ foreach corner $corners {
 source flow/hold.tcl
 repair_drivers
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $setup_margin $hold_margin $scan_enable_port
+repair_hold $setup_margin [expr {[info exists grt_hold_margin] ? $grt_hold_margin : $hold_margin}] $scan_enable_port
 
 # Sum a congestion report's overflow, in tracks and in grid cells
 proc guide_overflow {report} {

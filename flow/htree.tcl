@@ -65,6 +65,31 @@ proc find_spot {master x y {axis ""} {reach 20}} {
   error "no free spot for [$master getName] near ($x, $y)"
 }
 
+# Find a free row spot for a cell nearest (x, y), also in rows that do not reach x
+# A point in a channel without rows, beside a lane's pin, otherwise takes the nearest row that spans its x, which
+# can lie beyond the lane.
+proc find_spot_near {master x y} {
+  global tree_rows
+  set width [$master getWidth]
+  set candidates {}
+  foreach row $tree_rows {
+    lassign $row xl yl xh yh
+    if {$xh - $xl < $width} {
+      continue
+    }
+    set near_x [expr {min(max($x, $xl + $width / 2.0), $xh - $width / 2.0)}]
+    set near_y [expr {($yl + $yh) / 2.0}]
+    lappend candidates [list [expr {abs($near_x - $x) + abs($near_y - $y)}] $near_x $near_y]
+  }
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 39] {
+    lassign $candidate distance near_x near_y
+    if {![catch {find_spot $master $near_x $near_y "" 1} spot]} {
+      return $spot
+    }
+  }
+  error "no free spot for [$master getName] near ($x, $y)"
+}
+
 proc place_cell {name master spot status} {
   global tree_fixed
   lassign $spot x y orient
@@ -168,7 +193,7 @@ proc split_far_sinks {top limit master_name} {
         set fraction [expr {double($stage) / $stages}]
         set spot_x [expr {$start_x + $fraction * ($x - $start_x)}]
         set spot_y [expr {$start_y + $fraction * ($y - $start_y)}]
-        set spot [find_spot $master $spot_x $spot_y "" 40]
+        set spot [find_spot_near $master $spot_x $spot_y]
         set inst [place_cell clkbuf_far_${count}_$stage $master $spot PLACED]
         set output [clock_net_create clknet_[$inst getName]]
         [$inst findITerm A] connect $input
@@ -184,20 +209,53 @@ proc split_far_sinks {top limit master_name} {
   return $count
 }
 
-# Split each leaf of more than a limit of sinks between two buffers of its master
-# The tree builder keeps its sink clusters on the free registers' tree, but left leaves of up to 24 sinks on the
-# gated trees, and the far sinks of those with 18 to 24 saw up to 79 ps of slew at the typical corner against 60.
-# The sinks are cut at the median of their wider spread, and each buffer moves to the centre of its half.
-proc split_crowded_leaves {limit} {
+# Cut a leaf's sinks at the median of their wider spread until each part has at most a limit of sinks and spans
+# at most reach on each side of its bounding box
+proc cut_sinks {sinks limit reach} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && max($dx, $dy) <= $reach)} {
+    return [list $sinks]
+  }
+  set sinks [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [cut_sinks [lrange $sinks 0 [expr {$half - 1}]] $limit $reach] \
+    [cut_sinks [lrange $sinks $half end] $limit $reach]]
+}
+
+# Drive every leaf of a tree from the centre of its sinks
+# A leaf here is a clock net below top, through buffers and clock gates, that feeds at least one cell other than a
+# buffer. The tree builder places a leaf's buffer where its own tree branches, and left three gated leaves of 16
+# sinks spread over up to 38 um with their BUFx12 35 to 38 um from the sinks' centre; their far sinks saw 64 ps of
+# slew at TT against 60 (top-signoff-4). Each leaf's sinks are cut into parts of at most limit sinks within span um
+# (see cut_sinks), and each part gets a buffer of master_name, fixed at the free spot nearest its sinks' centre. A
+# part keeps the leaf's buffer, the others get copies of it on the same input net (<buffer>_part<n> driving
+# <net>_part<n>). A leaf that a clock gate drives keeps the gate, which feeds a buffer for each part, unless the
+# gate stands within span / 2 of its sinks' centre and they need no cut. A fixed buffer, a tree's root, stays as it
+# is. The cut parts load the leaf's input net, and a placed buffer that then drives more than limit of them becomes
+# a parent_name: on a gated tree of 192 registers, a BUFx12 fed 45 parts with 133 ps of slew at TT on their inputs.
+# Gives the leaves placed, the buffers added and the parents resized.
+proc place_leaves {top limit span master_name parent_name} {
+  global tree_fixed
   set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [expr {$span * $dbu}]
+  set leaves {}
+  foreach net [nets_below $top {^(BUF|ICG)}] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [drives_only_buffers $net]} {
-      continue
+    if {$driver ne "NULL" && ![drives_only_buffers $net]} {
+      lappend leaves $net
     }
-    set leaf [$driver getInst]
-    if {![string match BUF* [[$leaf getMaster] getName]]} {
+  }
+  set added 0
+  set placed 0
+  foreach net $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    set gated [string match ICG* [[$driver getMaster] getName]]
+    if {!$gated && [$driver getPlacementStatus] eq "FIRM"} {
       continue
     }
     set sinks {}
@@ -207,31 +265,66 @@ proc split_crowded_leaves {limit} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {[llength $sinks] <= $limit} {
+    set parts [cut_sinks $sinks $limit $reach]
+    if {$gated && [llength $parts] == 1} {
+      set box [$driver getBBox]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks])}]
+      set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach / 2} {
+        continue
+      }
+    }
+    set input [expr {$gated ? $net : [[$driver findITerm A] getNet]}]
+    set index [expr {$gated ? 1 : 0}]
+    incr placed
+    if {[llength $parts] > 1 || $gated} {
+      dict set parents [$input getName] $input
+    }
+    foreach part $parts {
+      if {$index == 0} {
+        set inst $driver
+        if {[$inst getMaster] ne $master} {
+          $inst swapMaster $master
+        }
+      } else {
+        set inst [odb::dbInst_create $block $master [$driver getName]_part$index]
+        set output [clock_net_create [$net getName]_part$index]
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $output
+        foreach sink $part {
+          [lindex $sink 0] connect $output
+        }
+        incr added
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part])}]
+      lassign [find_spot $master $x $y "" 40] spot_x spot_y orient
+      $inst setOrient $orient
+      $inst setLocation $spot_x $spot_y
+      $inst setPlacementStatus FIRM
+      set box [$inst getBBox]
+      lappend tree_fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      incr index
+    }
+  }
+
+  # Resize the drivers of crowded parents
+  set parent [[ord::get_db] findMaster $parent_name]
+  set resized 0
+  dict for {name net} [expr {[info exists parents] ? $parents : {}}] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] - 1 <= $limit} {
       continue
     }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sinks [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set clone [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
-    set output [clock_net_create [$net getName]_split]
-    [$clone findITerm A] connect [[$leaf findITerm A] getNet]
-    [$clone findITerm Y] connect $output
-    foreach sink [lrange $sinks $half end] {
-      [lindex $sink 0] connect $output
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst swapMaster $parent
+      incr resized
     }
-    foreach inst [list $leaf $clone] part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
-      set box [$inst getBBox]
-      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
-      $inst setPlacementStatus PLACED
-    }
-    incr count
   }
-  return $count
+  return [list $placed $added $resized]
 }
 
 # Measure the late arrival at the slow corner and the early one at the fast corner

@@ -116,9 +116,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 12 -repair_clock_nets -apply_ndr none
 
-# Split the crowded leaves
-set crowded [split_crowded_leaves $leaf_sink_limit]
-puts "Split $crowded leaves of more than $leaf_sink_limit sinks"
+# Drive each leaf of the clk trees from its sinks' centre
+# Each leaf gets at most leaf_sink_limit sinks within leaf_span um on each side, and a leaf_master at their centre
+# (the top's settings).
+set leaf_figures {0 0 0}
+foreach top [list $register_net $gate_net] {
+  set more [place_leaves $top $leaf_sink_limit $leaf_span $leaf_master BUFx24_ASAP7_75t_L]
+  set leaf_figures [lmap total $leaf_figures step $more {expr {$total + $step}}]
+}
+puts "Placed [lindex $leaf_figures 0] leaves at their sinks' centres, with [lindex $leaf_figures 1] buffers added and\
+  [lindex $leaf_figures 2] parents resized"
 
 # Give the ring clock's far sinks chains of their own
 # The ring clock has few sinks, spread from the ring node at the north edge to the lanes' reset registers beside

@@ -82,8 +82,9 @@ set repair_max_slew 320
 # of 5 um, the repair's buffers at the request pins, 0.5 um inside lane 1, were legalized 145 um away into the
 # column, a chain of five on each pin's net (top-route-4).
 set pull_depth 0.0
-# The nets from the request and result pins cross a lane, where no row can take a buffer, so the repair leaves them
-# to the port buffers.
+# Each net between a signal port and its port buffer is left as it stands by the repair: the placement stage puts
+# the buffers of the request and result pins in the channel rows nearest their pins, and a buffer that the repair
+# added on such a net would stand between the pin and that spot.
 set keep_port_nets 1
 # The port buffers of the request and result pins stand in the channel rows beside the die's edge (see the
 # placement stage). At 1.8 um a buffer along each of the 20 rows, the 388 buffers of an edge take about 35 um of
@@ -138,14 +139,27 @@ set hold_margin 10
 # The ECO repairs hold to 20 ps. Repaired to 10 ps on its own extraction, the update inputs into bank 0 ended at
 # +5.5 ps after the ECO's full route and at -2.8 ps in sign-off's extraction at FF (top-signoff-2).
 set eco_hold_margin 20
+# Global routing repairs hold to 35 ps, so that the routed layout meets the ECO's 20 ps without the ECO. At a
+# 10 ps target the stage ended at +1.1 ps at FF, after legalization and the second setup repair, and the routed
+# layout at -3.7 ps; the ECO then added 1,630 delay cells, passed its reroute limit and routed every signal net
+# again (top-route-11). The 35 ps cover those two losses, 9 and 5 ps, on top of the ECO's 20.
+set grt_hold_margin 35
 # The ECO routes every signal net again once it has changed more cells than this (see the ECO stage). Its
 # incremental route of 1,204 changed cells among the logic strip's wires stopped on flops' pins without access
 # and then at 3,479 markers (top-route-8).
 set eco_reroute_limit 300
 
 # Clock tree
-# A leaf of more than 16 sinks is split in two (see the clock stage).
+# Each leaf of the clk trees is cut to at most 16 sinks within 25 um on each side, the tree builder's own cluster
+# diameter, and driven by a BUFx12 fixed at its sinks' centre (see the clock stage).
 set leaf_sink_limit 16
+set leaf_span 25.0
+set leaf_master BUFx12_ASAP7_75t_L
+# The clock-pin slew at TT is checked on the clock and global routing stages' estimates before detailed routing.
+# Sign-off's limit is 60 ps; on release 1.0's layout the routed, extracted slew of the worst pins stood about 4 ps
+# above the tree's estimate, so the estimate must stay under 54 ps.
+set clock_slew_ports {clk ring_clk}
+set slew_estimate_limit 54.0
 
 # Routing
 # Over the banks and the lanes only M6 runs east-west, and the first global route of the top overflowed there,
