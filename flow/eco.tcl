@@ -5,6 +5,7 @@
 # only their nets are routed again.
 
 source flow/common.tcl
+source flow/hold.tcl
 read_views $corners
 read_db $out/5_2_route.odb
 # The router's markers of this stage; the path ECO, which uses its procedures, sets its own file
@@ -108,64 +109,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 
 # Repair hold with a delay cell in front of a pin of each path within the hold margin, at the fast corner
 # A level may set a wider margin for the ECO alone (eco_hold_margin).
-# The first ECO repaired to half the margin, and sign-off then found 1.7 ps of hold missing on the lane. The cell
-# goes in front of the pin nearest the endpoint that has the setup slack to take it: at a register file's read
-# address, a delay cell on the pin itself cost 18.9 ps of setup, since the long path to it ends there too.
-set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-set setup_room 60.0
-# A path's pins are read before any slack, since a slack query retimes and frees the paths found.
-proc path_input_pins {path} {
-  set names {}
-  foreach point [lrange [get_property $path points] 1 end] {
-    set pin [get_property $point pin]
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
-      lappend names [get_full_name $pin]
-    }
-  }
-  return $names
-}
-proc hold_fix_pin {names room} {
-  foreach name [lreverse $names] {
-    if {[get_property [get_pins $name] slack_max] >= $room} {
-      return $name
-    }
-  }
-  return ""
-}
+# The first ECO repaired to half the margin, and sign-off then found 1.7 ps of hold missing on the lane.
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
-set hold_fixes 0
-set fast_scene [sta::find_scene [string tolower $fast_corner]]
-for {set round 1} {$round <= 4} {incr round} {
-  set ends {}
-  set blocked 0
-  set paths [lmap path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-    path_input_pins $path
-  }]
-  foreach names $paths {
-    set pin [hold_fix_pin $names $setup_room]
-    if {$pin eq ""} {
-      incr blocked
-    } else {
-      lappend ends $pin
-    }
-  }
-  if {$blocked} {
-    puts "Hold round $round: $blocked paths have no pin with $setup_room ps of setup slack, and keep their miss"
-  }
-  if {![llength $ends]} {
-    break
-  }
-  foreach name [lsort -unique $ends] {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
-    incr hold_fixes
-  }
-  puts [format "Hold round %d: %d delay cells, hold WNS at %s now %.1f ps" $round [llength $ends] $fast_corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]]]
-}
+set hold_fixes [insert_hold_cells $eco_hold_margin 4 400 eco_hold]
 puts "Inserted $hold_fixes delay cells for hold"
 
 # Legalize the new and resized cells, unroute their nets and those with router markers, and route again

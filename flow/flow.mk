@@ -91,7 +91,7 @@ lane-route: lane-grt
 	@cat $(LANE_OUT)/reports/route_summary.txt
 
 lane-eco: lane-route
-	$(call openroad_stage,mkv_lane,$(LANE_OUT),eco.tcl,5_3_eco.odb,flow/extract.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_2_route.odb)
+	$(call openroad_stage,mkv_lane,$(LANE_OUT),eco.tcl,5_3_eco.odb,flow/hold.tcl flow/extract.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/5_2_route.odb)
 	@cat $(LANE_OUT)/reports/eco_summary.txt
 
 lane-final: lane-eco
@@ -147,7 +147,7 @@ top-route: top-grt
 	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-eco: top-route
-	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 	@cat $(TOP_OUT)/reports/eco_summary.txt
 
 # The path ECO reads the timing ECO's procedures from its script
