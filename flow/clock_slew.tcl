@@ -1,18 +1,12 @@
-# Worst clock-pin slew at TT on a stage's database, before detailed routing
-# Sign-off judges clock slew at TT, which the stages do not load, so this session reads that corner alone. Every
-# input pin on a net of a clock's tree is counted: through buffers, inverters and clock gates from the clock port,
-# for each clock of clock_slew_ports. Sign-off's limit counts the flip-flops' clock pins (14,401 at the top), so the
-# check judges those. The clock pins of gates, macros and lanes and the inputs of the tree's own buffers are listed
-# apart, for inspection. The wires are the
-# placement estimates of the stages (the tree's wire layer), or global routing's where the database holds its
-# guides. Where FLOW_SLEW_ENFORCE is 1 the check fails on a clock pin over slew_estimate_limit ps, which leaves room
-# for what routing adds (see the level's settings). It fails in any case when it finds no pin to judge or a pin
-# without a slew.
+# Clock-pin slew at TT
 
 source flow/common.tcl
 set db_file $::env(FLOW_SLEW_DB)
 set parasitics $::env(FLOW_SLEW_PARASITICS)
 set enforce $::env(FLOW_SLEW_ENFORCE)
+
+# Load TT alone, which sign-off judges and the stages do not load
+# The wires are the stages' placement estimates, global routing's from the database's guides, or a SPEF.
 read_views {TT}
 read_db $out/$db_file
 set_wire_parasitics
@@ -22,19 +16,21 @@ if {$parasitics eq "global_routing"} {
   estimate_parasitics -global_routing
 } elseif {$parasitics eq "placement"} {
   estimate_parasitics -placement
+} elseif {$parasitics eq "spef"} {
+  read_spef $::env(FLOW_SLEW_SPEF)
 } else {
-  error "unknown parasitics '$parasitics', placement or global_routing"
+  error "unknown parasitics '$parasitics', placement, global_routing or spef"
 }
 
-# Sort the flip-flops' clock pins, which sign-off's limit counts, from those of macros and lanes
+# Sort the flip-flops' clock pins, which sign-off's limit counts (14,401 at the top), from those of macros and lanes
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_pins [get_full_name $pin] 1
 }
 
+# Read every input pin on the clocks' trees, through buffers, inverters and clock gates
 set block [ord::get_db_block]
 set rows {}
-set worst {}
 foreach port $clock_slew_ports {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -67,7 +63,12 @@ foreach port $clock_slew_ports {
   }
 }
 
+# Report, and fail over slew_estimate_limit on a flip-flop where FLOW_SLEW_ENFORCE is 1
+# The limit stands below sign-off's to leave room for what routing adds (the level's settings).
 set rows [lsort -real -decreasing -index 2 $rows]
+if {[lsearch -exact -index 3 $rows register] < 0} {
+  error "no flip-flop clock pin found on the clock trees of $db_file"
+}
 set over [lmap row $rows {if {[lindex $row 3] ne "register" || [lindex $row 2] <= $slew_estimate_limit} continue; set row}]
 set report_file $out/reports/clock_slew_tt_[file tail [file rootname $db_file]].txt
 set report [open $report_file w]

@@ -62,15 +62,6 @@ repair_drivers
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $setup_margin $hold_margin $scan_enable_port
 
-# Repair hold to a wider margin with delay cells, scan inputs left out
-# Most scan paths from one flip-flop to the next hold by 15 to 20 ps at FF, and at 35 ps the resizer found 19,137
-# endpoints, 13,057 of them scan inputs. Its repair of 556 endpoints to 10 ps took 30 minutes (top-grt-28), so
-# the wider margin takes the ECO's delay cells, which the legalization below places.
-if {[info exists grt_hold_margin]} {
-  estimate_parasitics -global_routing
-  puts "Inserted [insert_hold_cells $grt_hold_margin 2 20000 grt_hold */SI] delay cells for hold"
-}
-
 # Sum a congestion report's overflow, in tracks and in grid cells
 proc guide_overflow {report} {
   set overflow 0

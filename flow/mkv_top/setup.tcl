@@ -139,11 +139,6 @@ set hold_margin 10
 # The ECO repairs hold to 20 ps. Repaired to 10 ps on its own extraction, the update inputs into bank 0 ended at
 # +5.5 ps after the ECO's full route and at -2.8 ps in sign-off's extraction at FF (top-signoff-2).
 set eco_hold_margin 20
-# Global routing adds delay cells up to 25 ps of hold, scan inputs aside, so that the routed layout meets the
-# ECO's 20 ps without the ECO. At a 10 ps target the routed layout stood at -3.7 ps at FF, and the ECO added 1,630
-# delay cells, passed its reroute limit and routed every signal net again (top-route-11). At global routing's
-# estimates 2,709 endpoints other than scan inputs hold by less than 25 ps (top-grt-28).
-set grt_hold_margin 25
 # The ECO routes every signal net again once it has changed more cells than this (see the ECO stage). Its
 # incremental route of 1,204 changed cells among the logic strip's wires stopped on flops' pins without access
 # and then at 3,479 markers (top-route-8).
