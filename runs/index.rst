@@ -100,6 +100,9 @@ top-eco-3          88138c4   mkv_top   path ECO   +1.3       0            +6.2  
 top-signoff-4      88138c4   mkv_top   sign-off   +1.6       0            +3.6       0         0      9,580.5         n/a
 top-record-4       88138c4*  mkv_top   sign-off   +1.6       0            +3.6       n/a       n/a    9,580.5         n/a
 top-closing-1      3c063e7   both      sign-off   +1.6       0            +3.6       0         0      9,580.5         n/a
+lane-route-14      74ea4ca*  mkv_lane  GDS        +1.0       0            +8.8       0         0      4,172           n/a
+lane-signoff-12    74ea4ca*  mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           n/a
+top-grt-28         8cdd677   mkv_top   clock      +1.9       0            +9.3       n/a       n/a    9,491.9         n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -161,3 +164,4 @@ Records
 * ``top-route-11.rst``: the lane rebuilt and signed off on commit eb6a277 (lane-route-13, lane-signoff-11), and the route and ECO of top-grt-26 (top-route-11)
 * ``top-signoff-3.rst``: the top's sign-off on top-route-11, with the drop, hold, scan outputs and lane LEF passing, and the chains of wire buffers behind the request port buffers
 * ``top-eco-3.rst``: the path ECO stage after the timing ECO, which removes the chains of wire buffers behind the request port buffers (top-eco-1 to -3), the top's sign-off on its layout (top-signoff-4, top-record-4) and the closing ``make signoff`` (top-closing-1)
+* ``top-grt-28.rst``: the top's clock leaves placed at their sinks' centres and the TT clock-slew check (top-grt-28), three trials of hold margin at global routing, and the lane rebuilt on a new machine and signed off with ``--release`` (lane-route-14, lane-signoff-12)

@@ -10,56 +10,29 @@ merges the four lanes' results onto two 192-bit result streams, at two
 checks a cycle on hits. It is built in ASAP7 for 1.125 GHz as four
 hardened lane partitions and a top, with 20 SRAM macros.
 
-![Top on the present outline after its clock stage, with its four lanes and banks (top-grt-12)](runs/mkv_top-clock.png)
-
-The routed top of top-signoff-4 is in `runs/mkv_top-route.png`, power nets hidden: wires run north and south on M7 over the lanes' outer 35 um, between the request and result pins and their port buffers in the channels (top-eco-3).
+![Routed top of release 1.0, power nets hidden (top-eco-3)](runs/mkv_top-route.png)
 
 ## Status
 
-Release 1.0 takes its figures from commit 3c063e7, and
-`doc/release.rst` gives its notes. It is not signed off, because one item
-of the top stays open: clock slew at TT is 64 ps against 60 ps on 19 of
-the 14,401 clock pins. Every other check of both levels passes.
+Release 1.0 takes its figures from commit 3c063e7, and `doc/release.rst`
+gives its notes. It is not signed off. The lane gives SIGNOFF PASS, and
+the top passes every check but one: clock slew at TT is 64 ps against 60
+ps on 19 of its 14,401 flip-flop clock pins, behind three gated clock
+leaves whose buffers stood 35 to 38 um from their sinks
+(`runs/top-eco-3.rst`).
 
-The lane is signed off. lane-signoff-11 (commit eb6a277) gives SIGNOFF
-PASS with 29 checks passed, the lock check among them, on the lane that
-that commit rebuilds from an empty folder (lane-route-13). That lane is
-byte for byte the lane of lane-route-12, and it is 88.344 x 104.760 um.
+Work toward release 1.1 has moved that fix into the top's clock stage.
+Each leaf of the `clk` trees now has at most 16 sinks within 25 um and a
+BUFx12 fixed at their centre, and a check of the clock-pin slew at TT
+stops the flow before detailed routing. On the rebuilt top's clock stage
+the worst flip-flop clock pin is estimated at 37.0 ps at TT (top-grt-28, commit 8cdd677,
+`runs/top-grt-28.rst`). The lane was rebuilt from an empty folder and
+signed off again with `--release` (lane-signoff-12, SIGNOFF PASS). The
+top has not yet been routed and signed off with the new tree, so the
+table below still gives release 1.0's figures.
 
-The top's sign-off on commit 88138c4 (top-signoff-4, on the layout of
-top-eco-3) passes setup at SS (+1.6 ps), hold at FF (+3.6 ps), data slew
-(worst 308.9 ps against 320 ps), static drop (0.91% on VDD and 1.09% on
-VSS against 1.4%), DRC, LVS, gate-level simulation, crossings, the lane
-LEF and the goals. Its only failures were the two pending rows that no
-longer fail (setup and data slew) and the recorded setup figure. The rows
-are removed, and the figures are recorded again (top-record-4).
-
-The closing `make signoff` ran on commit 3c063e7 in a fresh clone of the
-repository, with the build folder of that commit's stages (see
-`runs/top-eco-3.rst`). Every stage's stamp matched the commit's files, so
-no flow stage ran again. With the lock compared, the lane gives SIGNOFF
-PASS (29 checks) and the top SIGNOFF OPEN (29 checks passed, open on
-clocks), with the same figures as top-signoff-4. Its own checks all pass
-(12 of 12), flat timing among them. The run took 94 minutes and ended
-with exit status 0.
-
-The clock slew is open after three attempts. Splitting every leaf of more
-than 16 sinks took the pins over the limit from 82 to 19 (eb6a277). A
-BUFx24 in place of each BUFx12 leaf driver left them over (top-eco-1),
-because the slew comes from the leaf's wire. Each such leaf buffer stands
-35 to 38 um from the centre of its 16 sinks, where the tree builder put
-it. Moved to that centre in the ECO, the four leaves broke pin access at
-their registers, and the incremental route ended at 15 markers
-(top-eco-2). The buffer must be placed at the centre where the tree is
-built, which reruns every top stage from the tree on (about five hours).
-
-Against top-signoff-3, the path ECO stage (`flow/path_eco.tcl`) is new.
-It runs after the timing ECO on its routed database. It removes the
-chains of wire buffers that the timing ECO's slew rounds had left on the
-request data nets (106 buffers), sizes their drivers up to BUFx6f and
-every driver over its slew limit, and routes only the changed nets again.
-Setup at SS went from -93.3 to +1.6 ps, and data slew from 6 pins over
-to none.
+`make signoff` now runs the sign-off command with `--release`, so the
+target fails unless every level gives SIGNOFF PASS.
 
 The RTL changes after the freeze are listed in the specification,
 section RTL freeze. The table gives each target against the
