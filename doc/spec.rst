@@ -1204,8 +1204,8 @@ the most flip-flops 80 um away and sees the check fail.
 
 Each lane's ``ring_clk`` pin lies on its east edge, where the channel
 holds no rows and a bank stands beyond it. The last buffer of its chain
-therefore stands 38 um from the pin, and the placement estimate gives the
-pin 68.8 ps at TT (top-grt-28). A BUFx24 there still gave 62 ps in the
+therefore stands 38 um from the pin. The placement estimate gives the pin
+68.8 ps at TT, and global routing's 43.5 to 46.8 ps (top-grt-28). A BUFx24 there still gave 62 ps in the
 estimate, since the wire sets the slew, so the chain keeps the BUFx8 that
 the lane's constraints assume.
 

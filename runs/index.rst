@@ -103,6 +103,7 @@ top-closing-1      3c063e7   both      sign-off   +1.6       0            +3.6  
 lane-route-14      74ea4ca*  mkv_lane  GDS        +1.0       0            +8.8       0         0      4,172           n/a
 lane-signoff-12    74ea4ca*  mkv_lane  sign-off   +1.0       0            +8.4       0         0      4,172           n/a
 top-grt-28         8cdd677   mkv_top   clock      +1.9       0            +9.3       n/a       n/a    9,491.9         n/a
+top-grt-28         9667c2a   mkv_top   grt        -14.4      -15.4        +9.4       0         n/a    9,577.6         50.3%
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core

@@ -81,8 +81,30 @@ flip-flop comes near it.
 
 Global routing's first route of this tree ends with no overflow in GRT's
 final table (9 gcells over in its 2D stage), at -50.8 ps of setup at SS
-and -22.8 ps of hold at FF before repair, the same in each of the three
-runs below.
+and -22.8 ps of hold at FF before repair, the same in each of the runs
+below. With release 1.0's hold repair the stage took 64 minutes, 30 of
+them in the hold repair of 556 endpoints, and ended as follows:
+
+============================  ============  ==============================
+Global routing stage          top-grt-28    top-grt-26 (release 1.0's flow)
+============================  ============  ==============================
+overflow after repair         0             0
+setup at SS                   -14.4 ps      +0.1 ps
+hold at FF                    +9.4 ps       +1.1 ps
+cell area                     9,577.6 um2   9,450.6 um2
+============================  ============  ==============================
+
+The second setup repair after legalization ended at -14.4 ps on one
+endpoint, ``g_lane[0].u_queue.port1_data[163]_reg/D``, where release
+1.0's stage had closed.
+
+On global routing's parasitics at TT the worst flip-flop clock pin is
+46.0 ps, ``ring_in_q_reg/CLK`` on the ``ring_clk`` tree, and the worst on
+the ``clk`` trees is 27.3 ps (``g_lane[0].u_queue.in_data[18]_reg/CLK``),
+so the check passed its 54 ps limit. The lanes' ``ring_clk`` pins read
+43.5 to 46.8 ps, against 68.8 ps on the placement estimates. The inputs
+of the buffers below lane 0's queue head gate read up to 164.3 ps, which
+no limit judges.
 
 Hold at global routing
 ----------------------

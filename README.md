@@ -25,8 +25,9 @@ Work toward release 1.1 has moved that fix into the top's clock stage.
 Each leaf of the `clk` trees now has at most 16 sinks within 25 um and a
 BUFx12 fixed at their centre, and a check of the clock-pin slew at TT
 stops the flow before detailed routing. On the rebuilt top's clock stage
-the worst flip-flop clock pin is estimated at 37.0 ps at TT (top-grt-28, commit 8cdd677,
-`runs/top-grt-28.rst`). The lane was rebuilt from an empty folder and
+the worst flip-flop clock pin is estimated at 37.0 ps at TT, and at 46.0
+ps after global routing, 27.3 ps on the `clk` trees (top-grt-28, commits
+8cdd677 and 9667c2a, `runs/top-grt-28.rst`). The lane was rebuilt from an empty folder and
 signed off again with `--release` (lane-signoff-12, SIGNOFF PASS). The
 top has not yet been routed and signed off with the new tree, so the
 table below still gives release 1.0's figures.
