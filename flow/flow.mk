@@ -190,8 +190,8 @@ top-clock-slew-negative: top-grt
 	    FLOW_SLEW_PARASITICS=placement FLOW_SLEW_ENFORCE=1 $(OPENROAD) -no_init -exit flow/clock_slew.tcl \
 	    > $(TOP_OUT)/logs/clock_slew_negative.log 2>&1; then \
 	  echo "top-clock-slew-negative: the clock-slew check passed a leaf far from its sinks" >&2; exit 1; \
-	elif grep -q 'clock pins over' $(TOP_OUT)/logs/clock_slew_negative.log; then \
-	  grep -m1 'clock pins over' $(TOP_OUT)/logs/clock_slew_negative.log; \
+	elif grep -q 'clock pins over [0-9.]* ps of slew' $(TOP_OUT)/logs/clock_slew_negative.log; then \
+	  grep -m1 'clock pins over [0-9.]* ps of slew' $(TOP_OUT)/logs/clock_slew_negative.log; \
 	  echo "top-clock-slew-negative: the clock-slew check failed on the far leaf, as it must"; \
 	else \
 	  tail -n 5 $(TOP_OUT)/logs/clock_slew_negative.log >&2; \

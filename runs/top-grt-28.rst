@@ -101,7 +101,10 @@ endpoint, ``g_lane[0].u_queue.port1_data[163]_reg/D``, where release
 On global routing's parasitics at TT the worst flip-flop clock pin is
 46.0 ps, ``ring_in_q_reg/CLK`` on the ``ring_clk`` tree, and the worst on
 the ``clk`` trees is 27.3 ps (``g_lane[0].u_queue.in_data[18]_reg/CLK``),
-so the check passed its 54 ps limit. The lanes' ``ring_clk`` pins read
+so the check passed its 54 ps limit. On a copy with the leaf of lane 2's
+queue entry 0 of bank 1 moved 80 um away (``make
+top-clock-slew-negative``, its two commands run by hand on this build),
+the check failed on 16 flip-flops at up to 123.8 ps. The lanes' ``ring_clk`` pins read
 43.5 to 46.8 ps, against 68.8 ps on the placement estimates. The inputs
 of the buffers below lane 0's queue head gate read up to 164.3 ps, which
 no limit judges.
