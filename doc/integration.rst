@@ -500,20 +500,13 @@ to the 2.5% given under Power.
 Known limits
 ------------
 
-The block is not signed off. The lane's last run (lane-signoff-5) gives
-SIGNOFF PASS, and the top's last full run (top-signoff-1) failed and was
-made on an earlier outline and RTL. The status table of *Memory key
-validation block*, the project's front page, gives the measured figure of
-each target. Until it shows SIGNOFF PASS at both levels, treat these views
-as preliminary.
+The block is not signed off. The lane gives SIGNOFF PASS
+(lane-signoff-12), and the top of release 1.0 passes every check but its
+clock slew at TT, 64 ps against 60 ps on 19 flip-flop clock pins
+(top-signoff-4). The status table of *Memory key validation block*, the
+project's front page, gives the measured figure of each target. Until it
+shows SIGNOFF PASS at both levels, treat these views as preliminary.
 
-* On top-signoff-1's layouts, timed flat (top-flat-2), the clock tree
-  missed two of its limits, with an insertion of 596.5 ps at SS and a flat
-  skew of 221.2 ps at SS and 161.7 ps at FF. The top's registers were
-  clocked after the lanes', and the derivation of the lane's budgets
-  assumes 100 ps of skew between the two. On the present outline the
-  tree stage estimates 60 ps of flat skew and 516 ps of insertion at SS
-  (top-grt-10), which no routed layout has confirmed yet.
 * In functional mode the scan ports keep a 450 ps budget. The top's
   functional constraints remove the setup check, and only that check,
   from its clk scan ports to the lanes' ``scan_in[3:0]`` pins, because
@@ -533,3 +526,9 @@ as preliminary.
   ``test_mode``, because both hold them constant.
 * Every figure that rests on the typical-only SRAM views or on the
   estimated macro power stays an estimate after sign-off.
+* The lanes' views assume a BUFx8 beside each clock pin. Each lane's
+  ``ring_clk`` pin faces a channel without rows, so its BUFx8 stands 38 um
+  away beyond a bank, and on the top with the present clock stage the pin
+  reads 43.5 to 46.8 ps of slew at TT on global routing's estimates
+  (top-grt-28). Flat timing sees that slew, and the lane's own sign-off
+  does not.
