@@ -109,6 +109,36 @@ the check failed on 16 flip-flops at up to 123.8 ps. The lanes' ``ring_clk`` pin
 of the buffers below lane 0's queue head gate read up to 164.3 ps, which
 no limit judges.
 
+Detailed route (top-route-12)
+-----------------------------
+
+The route stage on top-grt-28's database ended clean after six passes in
+54 minutes:
+
+=====  ======  =====  =====  ===  ==  =
+Pass   0       1      2      3    4   5
+=====  ======  =====  =====  ===  ==  =
+DRC    30,202  5,481  4,196  240  11  0
+=====  ======  =====  =====  ===  ==  =
+
+The routed database, extracted by the flow's extraction session
+(``flow/extract.tcl``) and read by the clock-slew check at TT, gives:
+
+================================  ===============  ===============  ============
+Worst clock-pin slew at TT        placement        global routing   routed
+================================  ===============  ===============  ============
+flip-flops, both clocks           37.0 ps          46.0 ps          44.3 ps
+flip-flops on the ``clk`` trees   n/a              27.3 ps          26.2 ps
+lanes' ``ring_clk`` pins          68.8 ps          46.8 ps          51.1 ps
+================================  ===============  ===============  ============
+
+The worst flip-flop is ``ring_in_q_reg/CLK`` on the ``ring_clk`` tree at
+every step. On the flip-flops the routed figure stands 1 to 2 ps under
+global routing's estimate, where release 1.0's sign-off stood about 4 ps
+over the tree's. No sign-off has run on this layout yet. With the same
+extraction, setup at SS is -46.4 ps and hold at FF -8.3 ps before the ECO
+(-78.1 ps and -3.7 ps on top-route-11).
+
 Hold at global routing
 ----------------------
 

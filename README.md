@@ -27,10 +27,12 @@ BUFx12 fixed at their centre, and a check of the clock-pin slew at TT
 stops the flow before detailed routing. On the rebuilt top's clock stage
 the worst flip-flop clock pin is estimated at 37.0 ps at TT, and at 46.0
 ps after global routing, 27.3 ps on the `clk` trees (top-grt-28, commits
-8cdd677 and 9667c2a, `runs/top-grt-28.rst`). The lane was rebuilt from an empty folder and
+8cdd677 and 9667c2a). Routed clean and extracted by the flow, it reads
+44.3 ps, 26.2 ps on the `clk` trees (top-route-12, commit 9667c2a). The
+records are in `runs/top-grt-28.rst`. The lane was rebuilt from an empty folder and
 signed off again with `--release` (lane-signoff-12, SIGNOFF PASS). The
-top has not yet been routed and signed off with the new tree, so the
-table below still gives release 1.0's figures.
+top has not yet been through its ECOs and signed off with the new tree,
+so the table below still gives release 1.0's figures.
 
 `make signoff` now runs the sign-off command with `--release`, so the
 target fails unless every level gives SIGNOFF PASS.
