@@ -1198,8 +1198,10 @@ After the clock stage it prints the figures on the placement estimates,
 and after global routing it stops the flow unless no flip-flop's clock
 pin is over 54 ps (``slew_estimate_limit``) on global routing's
 estimates. The 6 ps below sign-off's 60 ps leave room for what the
-detailed route and its extraction add, which was about 4 ps on release
-1.0's layout. ``make top-clock-slew-negative`` moves the leaf buffer of
+detailed route and its extraction add. On release 1.0's layout that was
+about 4 ps over the tree's estimate; on the present tree the routed,
+extracted figure stood 1 to 2 ps under global routing's estimate (44.3
+against 46.0 ps, top-route-12). ``make top-clock-slew-negative`` moves the leaf buffer of
 the most flip-flops 80 um away and sees the check fail.
 
 Each lane's ``ring_clk`` pin lies on its east edge, where the channel
