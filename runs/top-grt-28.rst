@@ -139,6 +139,13 @@ over the tree's. No sign-off has run on this layout yet. With the same
 extraction, setup at SS is -46.4 ps and hold at FF -8.3 ps before the ECO
 (-78.1 ps and -3.7 ps on top-route-11).
 
+The timing ECO was started on this database and had not ended when the
+session closed. Its log shows the same course as top-route-11's: 205
+SLVT swaps took setup at SS to -22.0 ps, four hold rounds inserted 1,634
+delay cells to reach +6.6 ps of its 20 ps margin at FF, and with 2,000
+cells changed it passed its reroute limit and unrouted all 56,406 signal
+nets for a full route.
+
 Hold at global routing
 ----------------------
 
