@@ -133,7 +133,24 @@ lanes' ``ring_clk`` pins          68.8 ps          46.8 ps          51.1 ps
 ================================  ===============  ===============  ============
 
 The worst flip-flop is ``ring_in_q_reg/CLK`` on the ``ring_clk`` tree at
-every step. On the flip-flops the routed figure stands 1 to 2 ps under
+every step.
+
+The sign-off command's clocks check, run alone on this routed database
+through a copy of the top's configuration that names ``5_2_route.odb``
+(a probe, SIGNOFF FAIL as a partial run, not a sign-off), gives the same
+figure and a new miss::
+
+  slew/func/TT: 44.273 ps (at most 60), ring_in_q_reg/CLK; 0 of 14401 pins over
+  fail port_skew/func/SS/clk: 0.052085 ns (at most 0.0444), res0_data[178]_reg/CLK at 0.5414, mean 0.4893; 38 of 1065 port registers over
+  fail port_skew/func/TT/clk: 0.045957 ns (at most 0.0444), res0_data[178]_reg/CLK at 0.412, mean 0.3661; 30 of 1065 port registers over
+
+The clock slew passes on every flip-flop. The port registers of result
+port 0 (``res0_data``) arrive up to 52.1 ps after the port registers'
+mean at SS, against 44.4 ps. The tree stage had already listed 30 of them
+as more than 30 ps after the mean (up to +35.3 ps), and its pads can only
+delay a register. The branch of the tree that clocks them was not traced.
+Release 1.0's tree passed this item, so the next build must bring those
+registers earlier. On the flip-flops the routed figure stands 1 to 2 ps under
 global routing's estimate, where release 1.0's sign-off stood about 4 ps
 over the tree's. No sign-off has run on this layout yet. With the same
 extraction, setup at SS is -46.4 ps and hold at FF -8.3 ps before the ECO

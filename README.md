@@ -29,7 +29,11 @@ the worst flip-flop clock pin is estimated at 37.0 ps at TT, and at 46.0
 ps after global routing, 27.3 ps on the `clk` trees (top-grt-28, commits
 8cdd677 and 9667c2a). Routed clean and extracted by the flow, it reads
 44.3 ps, 26.2 ps on the `clk` trees (top-route-12, commit 9667c2a). The
-records are in `runs/top-grt-28.rst`. The lane was rebuilt from an empty folder and
+sign-off command's clocks check alone, on that routed database, gives
+44.273 ps and no pin over 60 ps, but finds 38 result port registers
+arriving up to 52.1 ps after the port registers' mean at SS, against 44.4
+ps, a miss that release 1.0 did not have. The records are in
+`runs/top-grt-28.rst`. The lane was rebuilt from an empty folder and
 signed off again with `--release` (lane-signoff-12, SIGNOFF PASS). The
 top has not yet been through its ECOs and signed off with the new tree,
 so the table below still gives release 1.0's figures.
