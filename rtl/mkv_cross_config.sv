@@ -14,37 +14,55 @@ module mkv_cross_config #(
   output logic             config_loaded
 );
 
-  logic started;
-  logic toggle;
-  logic toggle_in_clk;
-  logic seen;
-  logic load;
+  logic             owed;
+  logic             toggle;
+  logic             acknowledge_in_ring;
+  logic             idle;
+  logic             start;
+  logic [WIDTH-1:0] held;
+  logic             toggle_in_clk;
+  logic             seen;
+  logic             load;
 
-  // Send after each update and once after the ring end leaves reset.
-  // config_ring is the held data. It changes only at a ring_clk edge, at
-  // most together with a toggle change, and the clk side loads within 4 clk
-  // cycles (3.6 ns) of that change. The data is therefore stable while it
-  // is sampled as long as a ring_clk period is longer than 4 clk periods.
+  // Owe a transfer after each update and once after the ring end leaves reset.
+  // A new transfer starts only once the clk side has acknowledged the last one,
+  // because a toggle that flips twice between clk samples makes no load.
+  assign idle = toggle == acknowledge_in_ring;
+  assign start = owed && idle;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_end_rst_n) begin
-      started <= 1'b0;
+      owed <= 1'b1;
       toggle <= 1'b0;
     end else begin
-      started <= 1'b1;
-      if (send || !started) begin
+      owed <= send || (owed && !idle);
+      if (start) begin
         toggle <= ~toggle;
       end
     end
   end
 
-  // Synchronize the toggle
+  // Hold the data of a transfer until it is acknowledged
+  always_ff @(posedge ring_clk) begin
+    if (ring_end_rst_n && start) begin
+      held <= config_ring;
+    end
+  end
+
+  // Synchronize the handshake
   mkv_sync u_toggle_sync (
     .clk (clk),
     .d   (toggle),
     .q   (toggle_in_clk)
   );
 
-  // Load on every toggle change
+  mkv_sync u_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (seen),
+    .q   (acknowledge_in_ring)
+  );
+
+  // Load on every toggle change and acknowledge it
   assign load = clk_end_rst_n && (toggle_in_clk != seen);
 
   always_ff @(posedge clk) begin
@@ -62,7 +80,7 @@ module mkv_cross_config #(
     if (!rst_n) begin
       config_bits <= '0;
     end else if (load) begin
-      config_bits <= config_ring;
+      config_bits <= held;
     end
   end
 

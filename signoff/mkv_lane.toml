@@ -93,7 +93,7 @@ reason = "ring_rst_n, synchronous on ring_clk, enters the clk domain through a t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_status.request*", "u_ring.u_status.acknowledge*", "u_ring.u_config.toggle*"]
+from = ["u_ring.u_status.request*", "u_ring.u_status.acknowledge*", "u_ring.u_config.toggle*", "u_ring.u_config.seen*"]
 reason = "handshake toggles of the status and configuration crossings"
 
 [[crossing]]
@@ -103,8 +103,8 @@ reason = "status held data, taken only while the synchronized request differs fr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.config_ring*"]
-reason = "configuration held data, loaded when the synchronized toggle changes"
+from = ["u_ring.u_config.held*"]
+reason = "configuration held data, loaded when the synchronized toggle differs from the acknowledge"
 
 # Status codes stop at 6, so the status field's top bit is always 0
 [[allow]]
