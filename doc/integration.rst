@@ -119,10 +119,11 @@ Clock           func         shift        Top pin                               
 ==============  ===========  ===========  =======================================  ===========================
 
 ``ring_clk`` is asynchronous to ``clk``, and you may start and stop the two
-apart. Its period must stay longer than four ``clk`` periods (3.6 ns at
-888 ps), because the ``clk`` side of the configuration crossing takes up
-to four cycles to load data that the next ``ring_clk`` edge may change.
-Note that ``ring_clk`` must run whenever you want checks. After every
+apart and run them at any ratio. Both crossings between them are closed by
+an acknowledge, so held data changes only after the other side has taken
+it. A configuration written while ``clk`` is stopped waits on the ring
+side, and the last one written reaches the ``clk`` side once ``clk`` runs
+again. Note that ``ring_clk`` must run whenever you want checks. After every
 reset the lanes start no check until they have loaded their configuration
 from the ring side, and that transfer is clocked by ``ring_clk``. With
 ``ring_clk`` stopped, requests fill the lane queues and then ``req0_ready``
@@ -303,24 +304,24 @@ Both resets are active low and may be asserted at any time. The top
 samples each in its own domain with a two-stage synchronizer and drives
 the lanes' reset ports from registers. Bring the block up as follows:
 
-1. Run both clocks, with the ``ring_clk`` period longer than four ``clk``
-   periods.
+1. Run both clocks.
 2. Assert ``rst_n`` and ``ring_rst_n``, in either order.
 3. Hold each low for at least the length in the table below, with both
    clocks running.
 4. Release them, in either order. The ``clk`` domain leaves reset at most
-   4 ``clk`` cycles after ``rst_n`` rises, and the ring ignores its pins
-   for up to 4 ``ring_clk`` edges after ``ring_rst_n`` rises.
+   4 ``clk`` cycles after ``rst_n`` rises, and ring pins sampled at the
+   first three ``ring_clk`` edges after ``ring_rst_n`` rises are ignored.
 5. Write the context of every region that you use through the update
    port, because a region not written since ``rst_n`` fails STATE. A check
    accepted after an update's ``upd_done`` pulse sees the new context.
 6. Offer requests once ``req0_ready`` is high. The lanes start checks once
-   they have loaded their configuration from the ring side, within 4
-   ``ring_clk`` and 8 ``clk`` cycles of the release.
+   they have loaded their configuration from the ring side, at most 4
+   ``ring_clk`` edges after the ``clk`` domain leaves reset and then 8
+   ``clk`` edges.
 
 To run with a configuration other than the default, write it through the
-ring before step 6 and allow 4 ``ring_clk`` and 8 ``clk`` cycles after its
-update.
+ring before step 6 and allow 4 ``ring_clk`` edges and then 8 ``clk``
+edges after its update.
 
 =======  ======================  ======================  ============
 Mode     24 ``clk`` cycles       4 ``ring_clk`` cycles   Minimum low

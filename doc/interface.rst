@@ -193,8 +193,8 @@ An update writes the 256-bit context of region ``upd_index``. Updates take
 effect in the order in which they are accepted, so of two updates of one
 region the later one wins. ``upd_done`` pulses once for each update, in
 the order of acceptance. When it pulses, every lane has dropped the old
-context. Every check accepted after the cycle in which ``upd_done`` pulses
-sees the new context or a later one.
+context. Every check accepted in or after the cycle in which ``upd_done``
+pulses sees the new context or a later one.
 
 A check accepted before that cycle may see the context from before the
 update or the new one, even where it was accepted before the update
@@ -241,8 +241,11 @@ accepted to the cycle in which its result is first valid.
 Case, without contention               Cycles
 =====================================  =========
 Hit                                    9
+RANGE failure                          9
 Miss, over the hit latency             at most 10
 =====================================  =========
+
+Under contention the latency has no bound.
 
 The second line is the refill round trip, measured at the ports as the
 latency of a miss minus that of a hit.
@@ -265,8 +268,8 @@ Node    Segment bits   Fields
 top     16             ``S[15:0]`` status: updates done since ``rst_n``,
                        modulo 2^16
 lane N  21             ``S[4:0]`` configuration, ``S[20:5]`` status:
-                       results returned by the lane since ``rst_n``,
-                       modulo 2^16
+                       results that the lane has sent to the top since
+                       ``rst_n``, modulo 2^16
 ======  =============  ===================================================
 
 Lane configuration
@@ -300,11 +303,19 @@ configuration from ``S[4:0]`` and puts its previous configuration in its
 place, and each node puts its current status in its status field. With
 both high, the shift takes place and the update is ignored.
 
-A new configuration reaches the ``clk`` domain within 4 ``ring_clk`` and
-8 ``clk`` cycles of its update. Requests accepted after that see it, and
-requests accepted earlier see the old or the new one. A status field shows
-its counter as it stood at some point in the 6 ``ring_clk`` cycles before
-the update.
+A new configuration is sent to the ``clk`` domain once the ``clk`` side
+has taken the configuration sent before it. Counted from the edge at which
+the update acts, it reaches the ``clk`` domain within 4 ``clk`` edges,
+then 4 ``ring_clk`` edges, then 8 ``clk`` edges. The first 4 ``clk``
+edges are needed only while the previous transfer is still on its way, and
+at the functional clock periods they fall within one ``ring_clk`` cycle,
+so there the bound is 4 ``ring_clk`` edges and then 8 ``clk`` edges. While
+``clk`` is stopped a configuration waits on the ring side, and the last one
+written reaches the ``clk`` domain within these counts once ``clk`` runs
+again. Requests accepted after that see it, and requests accepted earlier
+see the old or the new one. A status field shows its counter as it stood
+at some point in the 6 ``ring_clk`` cycles before the update, or, while
+``clk`` is stopped, in the 6 ``ring_clk`` cycles before its last edge.
 
 Resets
 ------
@@ -321,15 +332,16 @@ and the crossings between the clocks.
   record of which regions have been written, and both status counters.
   Results and ``upd_done`` pulses still owed are lost. The configuration
   is kept. When ``rst_n`` rises, the ``clk`` side loads the configuration
-  from the ring side before it accepts a request.
+  from the ring side before a lane starts a check. Requests accepted
+  before that wait in the lane queues.
 
 ``ring_rst_n`` alone
   Clears the ring (every segment bit is 0 afterwards) and returns every lane's configuration to its default on
   both sides of the crossing. Checks that have entered a lane's pipeline
   complete with the old or the default configuration. From at most 4
-  ``ring_clk`` and 4 ``clk`` cycles after ``ring_rst_n`` falls until the
-  ``clk`` side has loaded the default
-  configuration after ``ring_rst_n`` rises, the lanes start no check:
+  ``ring_clk`` edges and then 4 ``clk`` edges after ``ring_rst_n`` falls
+  until the ``clk`` side has loaded the default configuration after
+  ``ring_rst_n`` rises, the lanes start no check:
   requests are still accepted until the lane queues are full, then
   ``req0_ready`` and ``req1_ready`` fall, and nothing is lost. Checks
   started after the load use the default configuration.
@@ -337,22 +349,23 @@ and the crossings between the clocks.
 Both together
   The block starts as after power-up with the default configuration.
 
-``rst_n`` alone leaves the ring segments as they were. After
-``ring_rst_n`` rises, the ring ignores its pins for up to 4 ``ring_clk``
-edges, and acts on them from the fifth edge on.
+``rst_n`` alone leaves the ring segments as they were. Pins sampled at the
+first three ``ring_clk`` edges after ``ring_rst_n`` rises are ignored, and
+from the fourth edge on each sample acts at the next edge.
 
 While the ``clk`` domain is in reset, ``req0_ready``, ``req1_ready``,
 ``upd_ready``, ``res0_valid``, ``res1_valid`` and ``upd_done`` are low. The
 domain enters reset at most 4 ``clk`` cycles after ``rst_n`` falls, and
 leaves it at most 4 ``clk`` cycles after ``rst_n`` rises. The four cycles
 are the two synchronizer stages, the reset register and the register that
-the reset clears. A request that
-is accepted between the fall of ``rst_n`` and the entry into reset may be
-lost. After ``rst_n`` rises, the lanes start checks only once they have
-loaded the configuration from the ring side, which takes at most 4
-``ring_clk`` and 8 ``clk`` cycles. A request offered in the first cycle
-after either reset rises is accepted as soon as ready rises and gets its
-result with the configuration that was loaded.
+the reset clears. ``req0_ready`` and ``req1_ready`` are high from the cycle
+in which the domain leaves reset. A request that is accepted between the
+fall of ``rst_n`` and the entry into reset may be lost. After ``rst_n``
+rises, the lanes start checks only once they have loaded the configuration
+from the ring side, at most 4 ``ring_clk`` edges after the domain leaves
+reset and then 8 ``clk`` edges, whatever ``clk`` does in between. A request
+offered in the first cycle after either reset rises is accepted as soon as
+ready rises and gets its result with the configuration that was loaded.
 
 Scan
 ----

@@ -285,7 +285,10 @@ waiting    its refill request is sent or owed           filled, when its fill ar
 filled     holds the context, and its list replays or   free, when its last entry leaves the
            waits to                                     list, or waiting, when a replayed entry
                                                         of another region misses, or stale, when
-                                                        an invalidation of its region arrives
+                                                        an invalidation of its region arrives.
+                                                        An invalidation that meets the replay of
+                                                        the last entry makes the slot stale. It
+                                                        refills once more and frees at that fill.
 stale      holds an old context and owes a refill       waiting, when the request is sent
            request
 =========  ===========================================  ==========================================
@@ -547,7 +550,7 @@ Update port and valid vector
 
 The update register holds one update (``upd_index`` and ``upd_data``)
 behind a clock gate and loads while it is empty. ``upd_ready`` is low from
-the cycle after acceptance to the cycle after the grant. The grant writes
+the cycle after acceptance through the grant cycle. The grant writes
 the bank and sets the region's bit in that bank's 256-bit valid vector
 (1,024 bits in all), which ``rst_n`` clears. The invalidation of the region
 then travels down the bank's read pipeline and the crossbar like read
@@ -760,24 +763,44 @@ top registers ``ring_in``, ``ring_shift`` and ``ring_update`` at every
 and ``mkv_ring_lane_node``).
 
 Configuration goes from ``ring_clk`` to ``clk`` as held data behind a
-toggle. The held data is the lane node's configuration register on the
-ring side. Its toggle flips at every ring update and once when the ring end
-of the crossing leaves reset, and the ``clk`` side loads the data when its
-synchronized copy of the toggle changes, then sets ``config_loaded``. The
-data changes only at a ``ring_clk`` edge, together with the toggle, and the
-``clk`` side loads it within 4 ``clk`` cycles of that edge. The data is
-therefore stable while it is sampled as long as a ``ring_clk`` period is
-longer than 4 ``clk`` periods (3.6 ns). At 5 ns it is. In shift mode every
+toggle, closed by an acknowledge. The ring side owes a transfer after
+every ring update and once when the ring end of the crossing leaves reset.
+While it owes one and its toggle equals the synchronized acknowledge, it
+copies the lane node's configuration register into the held register and
+flips the toggle. The ``clk`` side loads the held data when its
+synchronized copy of the toggle differs from its acknowledge, takes the
+toggle into the acknowledge and sets ``config_loaded``. The held data
+changes only after the ``clk`` side has acknowledged the transfer before
+it, so it is stable while it is sampled at any ratio of the clocks and
+while ``clk`` is stopped. Updates made while a transfer is on its way are
+merged, and the last one travels in the next transfer. In shift mode every
 flip-flop shifts, so no transfer takes place.
 
+If no transfer is on its way, the transfer starts at the ``ring_clk`` edge
+after the one at which the update acts. Otherwise the ``clk`` side takes
+the transfer on its way at the third ``clk`` edge after its toggle flipped,
+and the ring side starts the new one at the third ``ring_clk`` edge after
+that, when the acknowledge has passed its synchronizer. The ``clk`` side
+loads the new configuration at the third ``clk`` edge after its toggle
+flips, and the lane's configuration register takes it at the fourth. At
+the functional periods three ``clk`` cycles (2.7 ns) fit in one
+``ring_clk`` cycle, so the transfer starts at most 3 ``ring_clk`` edges
+after the update and the lane uses it 4 ``clk`` edges later. The interface
+states 4 and 8 edges, which leaves room for a sample that misses a change
+at each synchronizer. While ``clk`` is stopped, the transfer on its way
+waits for ``clk``, and the counts start again from its first edge.
+
 Status goes the other way. A 16-bit counter in the ``clk`` domain (results
-returned by the lane, or updates done in the top) feeds a held register,
+that the lane has sent to the top, or updates done in the top) feeds a held register,
 which is renewed, with a flip of a request toggle, whenever the request
 equals the synchronized acknowledge. The ring side captures the held value
 when its synchronized request differs from its acknowledge, and flips the
 acknowledge. While a capture is pending the status field reads the held
 register itself, which is stable then. A status field is at most about
-23 ns (6 ``ring_clk`` cycles) old when it is exchanged.
+23 ns (6 ``ring_clk`` cycles) old when it is exchanged, or, while ``clk``
+is stopped, it shows the counter as it stood in the 6 ``ring_clk`` cycles
+before the last ``clk`` edge. The held register is renewed only at ``clk``
+edges.
 
 Either reset clears both ends of every crossing of a node, so the outcome
 never depends on how many updates came before. The ``clk`` side holds
@@ -787,14 +810,14 @@ released is therefore neither lost nor loaded half changed. It either
 travels in that first transfer or follows in a later one, and the ``clk``
 side loads whole transfers only.
 
-=========================  ==========  ===========  ========================
+=========================  ==========  ===========  =================================
 Crossing                   From        To           Scheme
-=========================  ==========  ===========  ========================
+=========================  ==========  ===========  =================================
 reset pins                 outside     own domain   two-stage synchronizer
 reset copies               each        other        two-stage synchronizer
-lane configuration         ring_clk    clk          held data behind a toggle
-status counters            clk         ring_clk     held data behind a toggle
-=========================  ==========  ===========  ========================
+lane configuration         ring_clk    clk          held data, toggle and acknowledge
+status counters            clk         ring_clk     held data, toggle and acknowledge
+=========================  ==========  ===========  =================================
 
 The SDC bounds every crossing by one ``clk`` period with
 ``set_max_delay -ignore_clock_latency`` and drops its hold check, because
