@@ -316,6 +316,8 @@ again. Requests accepted after that see it, and requests accepted earlier
 see the old or the new one. A status field shows its counter as it stood
 at some point in the 6 ``ring_clk`` cycles before the update, or, while
 ``clk`` is stopped, in the 6 ``ring_clk`` cycles before its last edge.
+After ``ring_rst_n`` the status fields read 0 until the first status
+transfer, which needs ``clk`` to run.
 
 Resets
 ------

@@ -800,7 +800,8 @@ register itself, which is stable then. A status field is at most about
 23 ns (6 ``ring_clk`` cycles) old when it is exchanged, or, while ``clk``
 is stopped, it shows the counter as it stood in the 6 ``ring_clk`` cycles
 before the last ``clk`` edge. The held register is renewed only at ``clk``
-edges.
+edges, and after ``ring_rst_n`` the ring side reads 0 until the first
+transfer.
 
 Either reset clears both ends of every crossing of a node, so the outcome
 never depends on how many updates came before. The ``clk`` side holds

@@ -90,6 +90,9 @@ module mkv_tb;
     -> ring_tick;
   end
 
+  always @(posedge clk)
+    -> clk_rise_tick;
+
   // Driver state
   pair_t        pair_now;
   bit           show0;
@@ -247,7 +250,13 @@ module mkv_tb;
                    clk_period, ring_period));
 
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period / 2.0);
+        if (clk)
+          clk = 1'b0;
+        else if (!clk_hold)
+          clk = 1'b1;
+      end
       begin
         #1.37;
         forever begin
@@ -260,7 +269,8 @@ module mkv_tb;
     join_none
 
     if (!(test_name inside {"workload", "latency", "random", "one_lane", "starvation", "races", "full",
-                            "backpressure", "failures", "unwritten", "ring", "resets"})) begin
+                            "backpressure", "failures", "unwritten", "ring", "resets",
+                            "ring_clk_stopped"})) begin
       fail($sformatf("no run named %s", test_name));
       close_run();
     end
@@ -286,6 +296,19 @@ module mkv_tb;
       mkv_tb_runs_traffic_pkg::run_one_lane();
       start_phase("random_qp");
       mkv_tb_runs_traffic_pkg::run_random_qp();
+      close_run();
+    end
+  end
+
+  // Ring configuration updates while clk is stopped: after each reset, and several in one stop
+  initial begin
+    wait (started);
+    if (test_name == "ring_clk_stopped") begin
+      mkv_tb_runs_control_pkg::stopped_setup();
+      start_phase("after_reset");
+      mkv_tb_runs_control_pkg::run_reset_clk_stopped();
+      start_phase("last_update");
+      mkv_tb_runs_control_pkg::run_updates_clk_stopped();
       close_run();
     end
   end

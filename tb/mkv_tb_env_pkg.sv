@@ -14,6 +14,11 @@ package mkv_tb_env_pkg;
   event clk_tick;
   event ring_tick;
 
+  // Rising edges of clk, and a hold that stops clk low: while clk_hold is set, clk falls as due and
+  // then stays low, and once it is cleared clk rises again on its own grid of edges
+  event clk_rise_tick;
+  bit clk_hold;
+
   // Pins that the tasks drive
   logic rst_n_drive = 1'b0;
   logic ring_rst_n_drive = 1'b0;

@@ -353,4 +353,298 @@ package mkv_tb_runs_control_pkg;
     note("checks held through a ring reset: 4 lanes done");
   endtask
 
+  // Run ring_clk_stopped
+  // Whatever clk does, the first configuration transfer after a reset must arrive, and the last
+  // configuration written must reach the clk side once clk runs again.
+
+  // Bound on the results once clk runs again, in clk cycles from its first rising edge. The last
+  // configuration is due within 4 clk, then 4 ring_clk, then 8 clk edges (at most 35 cycles at
+  // 888 ps and 5 ns), an update without other traffic is done within 16 cycles, the requests are
+  // offered by cycle 40 over 4 cycles, and a miss takes at most 19 cycles, some more where the
+  // four lanes miss one region in its bank at once. That is under 100 cycles; 300 gives three times
+  // as much, while a configuration that never reaches a lane lets it start no check at all.
+  localparam int STOPPED_RESULT_CYCLES = 300;
+
+  // Requests of the second phase are offered this many cycles after clk runs again, once the
+  // configuration is due. Those of the first phase are offered in the cycle after it is due.
+  localparam int STOPPED_OFFER_CYCLES = 40;
+
+  real stopped_at;
+  real restart_at;
+  longint restart_cycle;
+  real config_due;
+  int stopped_cases;
+
+  // Each case of the first phase reports at most a few errors of its own, and every case is to
+  // be seen, so the limit of this run is above the bench's usual 20
+  task automatic stopped_setup();
+    max_errors = 60;
+  endtask
+
+  // Distance from a time to the nearest of the edges that fall every spacing from reference
+  function automatic real edge_distance(real at, real reference, real spacing);
+    real offset;
+    offset = at - reference - spacing * $floor((at - reference) / spacing);
+    return offset < spacing - offset ? offset : spacing - offset;
+  endfunction
+
+  // Go to a time 0.3 ns after a falling clk edge from which a pulse of low_ns starts and ends at
+  // least 0.1 ns away from every edge of both clocks
+  task automatic clear_of_edges(real low_ns);
+    real ring_fall;
+    real clk_fall;
+    @(ring_tick);
+    ring_fall = $realtime;
+    forever begin
+      @(clk_tick);
+      clk_fall = $realtime;
+      #0.3;
+      if (edge_distance($realtime, ring_fall, ring_period / 2.0) > 0.1
+          && edge_distance($realtime + low_ns, ring_fall, ring_period / 2.0) > 0.1
+          && edge_distance($realtime + low_ns, clk_fall, clk_period / 2.0) > 0.1)
+        break;
+    end
+  endtask
+
+  // Stop clk after a number of rising edges: it falls half a period after the last one and stays
+  // low, while ring_clk runs on
+  task automatic stop_clk(int rises);
+    repeat (rises) @(clk_rise_tick);
+    clk_hold = 1'b1;
+    stopped_at = $realtime;
+    #(clk_period);
+    note($sformatf("clk stopped low after %0d rising edges, ring_clk runs", rises));
+  endtask
+
+  // Run clk again. Every configuration sent while clk was stopped is due, in the model, once clk
+  // has run 4 edges, then ring_clk 4 edges, then clk 8 edges, counted from the first rising edge
+  // of clk; requests accepted from then on must see the last configuration written.
+  task automatic run_clk();
+    real ring_rise;
+    real clk_fourth;
+    real ring_fourth;
+    @(ring_tick);
+    ring_rise = $realtime + ring_period / 2.0;
+    clk_hold = 1'b0;
+    @(clk_rise_tick);
+    restart_at = $realtime;
+    restart_cycle = cycle;
+    clk_fourth = restart_at + 3.0 * clk_period;
+    ring_fourth = edge_after(ring_rise, ring_period, clk_fourth, 4);
+    config_due = edge_after(restart_at, clk_period, ring_fourth, 8);
+    for (int lane = 0; lane < 4; lane++)
+      foreach (configs[lane][index])
+        if (configs[lane][index].effective > stopped_at && configs[lane][index].effective < config_due)
+          configs[lane][index].effective = config_due;
+    if (config_due > restart_at + real'(STOPPED_OFFER_CYCLES - 1) * clk_period)
+      fail($sformatf("bench: the configuration is due %0.3f ns after clk runs again, after the requests",
+                     config_due - restart_at));
+    note($sformatf("clk runs again after %0.3f ns stopped, configuration due %0.3f ns later",
+                   restart_at - stopped_at, config_due - restart_at));
+  endtask
+
+  // Wait until every request is answered and every update done, but no later than a cycle
+  task automatic settle(string what, longint deadline, output bit done, input bit report = 1'b1);
+    set_ready(100, 100);
+    while (!(driver_idle() && quiet()) && cycle < deadline)
+      @(clk_tick);
+    done = driver_idle() && quiet();
+    if (!done && report)
+      fail($sformatf("%s: %0d results and %0d updates still owed %0d cycles after clk ran again (limit %0d), %0d pairs unsent",
+                     what, outstanding, updates_owed.size(), cycle - restart_cycle,
+                     STOPPED_RESULT_CYCLES, pairs.size()));
+  endtask
+
+  // After a case that failed, both resets with both clocks running, so that the next case starts
+  // clean
+  task automatic recover(string what);
+    bit done;
+    note($sformatf("%s: both resets, to go on with the next case", what));
+    clk_hold = 1'b0;
+    pairs.delete();
+    updates.delete();
+    wait_cycles(3);
+    #0.3;
+    reset_pulse(1'b1, 1'b1, min_reset_ns());
+    wait_cycles(60);
+    restart_cycle = cycle;
+    settle({what, ": after both resets"}, cycle + STOPPED_RESULT_CYCLES, done);
+  endtask
+
+  // Shift a configuration in and exchange it while clk is stopped. The status fields are left out
+  // of the ring model's checks here, because after ring_rst_n alone they read 0 until the status
+  // crossing has sent again, which needs clk.
+  task automatic configure_while_stopped(logic [3:0][4:0] lane_configs);
+    ring_configure(lane_configs);
+    for (int lane = 0; lane < 4; lane++)
+      ring_known[lane_lsb(lane) + 5 +: 16] = '0;
+    ring_known[84 +: 16] = '0;
+  endtask
+
+  // A request inside a region with the given access types
+  function automatic logic [191:0] request_with_access(logic [23:0] qpn, int region,
+                                                       logic [3:0] access);
+    logic [255:0] value;
+    value = context_now[region];
+    return make_request(24'(region), value[159:152], qpn, value[151:128], value[63:0] + 64'h100,
+                        32'h40, access, next_tag());
+  endfunction
+
+  // Case A: a reset with both clocks running, clk stopped a few cycles after the release, and a
+  // configuration written through the ring while it is stopped. Each lane must load it once clk
+  // runs again and start checks with it. Before the reset the lanes hold another configuration,
+  // so that each of the old, the default and the new one gives other results.
+  localparam logic [4:0] STOPPED_BEFORE = 5'b0_1011;
+  localparam logic [4:0] STOPPED_DENY = 5'b0_0100;
+
+  task automatic reset_clk_stopped(bit main, bit ring, int rises);
+    localparam logic [3:0] ACCESS[8] = '{4'b0100, 4'b0001, 4'b1100, 4'b0010,
+                                         4'b0101, 4'b1000, 4'b1111, 4'b0000};
+    string what;
+    logic [191:0] request[8];
+    int tag[8];
+    int lane;
+    bit done;
+    longint start;
+    int wrong;
+    int missing;
+    real last;
+    logic [3:0] wanted;
+
+    if (main && ring)
+      what = "both resets";
+    else if (main)
+      what = "rst_n alone";
+    else
+      what = "ring_rst_n alone";
+    what = $sformatf("%s, clk stopped %0d cycles after the release", what, rises);
+    ring_configure({4{STOPPED_BEFORE}});
+    wait_config();
+
+    // Both resets or one of them for 30 ns, clk stopped a few cycles after the release, then
+    // deny 0100 in every lane by 100 shifts and one update while ring_clk runs
+    clear_of_edges(30.0);
+    reset_pulse(main, ring, 30.0);
+    stop_clk(rises);
+    configure_while_stopped({4{STOPPED_DENY}});
+    wait_ring_cycles(10);
+    run_clk();
+
+    // Region 0 allows every access; 8 requests on 8 queue pairs, two in each lane, in 4 cycles
+    write_region(0, valid_context(4'hF));
+    settle({what, ": region 0 written"}, restart_cycle + STOPPED_RESULT_CYCLES, done);
+    if (!done) begin
+      recover(what);
+      return;
+    end
+    // The first of them at the first rising edge after the one at which the configuration is due
+    // (a pair due in cycle restart_cycle + k is taken at the edge k + 1 periods after the restart)
+    start = restart_cycle + longint'($floor((config_due - restart_at) / clk_period + 0.5));
+    if (start <= cycle)
+      start = cycle + 1;
+    for (int i = 0; i < 8; i++) begin
+      lane = (i + i / 4) % 4;
+      request[i] = request_with_access(qpn_in_lane(lane, 700 + i), 0, ACCESS[i]);
+      tag[i] = int'(request[i][191:180]);
+    end
+    for (int i = 0; i < 4; i++)
+      push_pair(1'b1, request[2 * i], 1'b1, request[2 * i + 1], start + i);
+    settle({what, ": 8 requests"}, restart_cycle + STOPPED_RESULT_CYCLES, done, 1'b0);
+
+    // Outcome of deny 0100 for each access type
+    wrong = 0;
+    missing = 0;
+    last = restart_at;
+    for (int i = 0; i < 8; i++) begin
+      wanted = ACCESS[i][2] ? STATUS_RIGHTS : STATUS_OK;
+      if (!status_of_tag.exists(tag[i]))
+        missing++;
+      else begin
+        if (restart_at + real'(accepted_of_tag[tag[i]] - restart_cycle + 1) * clk_period < config_due + 0.001)
+          fail($sformatf("bench: %s: request %0d accepted before the configuration was due", what, i));
+        if (status_of_tag[tag[i]] !== wanted) begin
+          if (wrong == 0)
+            fail($sformatf("%s: access %04b in lane %0d got status %0d, deny 0100 gives %0d", what,
+                           ACCESS[i], (i + i / 4) % 4, status_of_tag[tag[i]], wanted));
+          wrong++;
+        end
+        if (taken_at_of_tag[tag[i]] > last)
+          last = taken_at_of_tag[tag[i]];
+      end
+    end
+    if (missing != 0)
+      fail($sformatf("%s: %0d of 8 results missing %0d cycles after clk ran again (limit %0d), so a lane started no check",
+                     what, missing, cycle - restart_cycle, STOPPED_RESULT_CYCLES));
+    else if (!done)
+      fail($sformatf("%s: %0d results and %0d updates owed %0d cycles after clk ran again", what,
+                     outstanding, updates_owed.size(), cycle - restart_cycle));
+    if (wrong > 1)
+      fail($sformatf("%s: %0d of 8 results with another status than deny 0100 gives", what, wrong));
+    stopped_cases++;
+    if (!done) begin
+      recover(what);
+      return;
+    end
+    note($sformatf("%s: 8 results with deny 0100, the last %0.0f cycles after clk ran again", what,
+                   (last - restart_at) / clk_period));
+  endtask
+
+  task automatic run_reset_clk_stopped();
+    power_up();
+    for (int kind = 3; kind >= 1; kind--)
+      for (int rises = 3; rises <= 11; rises++)
+        reset_clk_stopped(kind[0], kind[1], rises);
+    note($sformatf("resets with clk stopped after the release: %0d cases", stopped_cases));
+  endtask
+
+  // Case B: 1 to 4 configurations written through the ring while clk is stopped, 40 cycles after
+  // both resets. The last one must be the one used once clk runs again. With two of them, deny
+  // 0001 then deny 0110, a remote read of a region that allows every access fails RIGHTS.
+  task automatic updates_clk_stopped(int count);
+    localparam logic [4:0] SEQUENCE[4] = '{5'b1_1001, 5'b1_0000, 5'b0_0001, 5'b0_0110};
+    string what;
+    logic [191:0] remote_read;
+    bit done;
+    longint start;
+
+    what = $sformatf("%0d updates while clk was stopped", count);
+    clear_of_edges(30.0);
+    reset_pulse(1'b1, 1'b1, 30.0);
+    stop_clk(40);
+    for (int i = 4 - count; i < 4; i++)
+      configure_while_stopped({4{SEQUENCE[i]}});
+    wait_ring_cycles(10);
+    run_clk();
+
+    write_probe_region();
+    settle({what, ": probe region written"}, restart_cycle + STOPPED_RESULT_CYCLES, done);
+    if (!done) begin
+      recover(what);
+      return;
+    end
+    start = restart_cycle + STOPPED_OFFER_CYCLES;
+    if (start <= cycle)
+      start = cycle + 1;
+    remote_read = make_request(24'(probe_region), 8'h3C, qpn_in_lane(0, 800), 24'h00C0DE,
+                               64'h0000_4000_0000_0100, 32'h40, 4'b0100, next_tag());
+    push_request(remote_read, 0, start);
+
+    // And every configuration bit of every lane against the model's last configuration
+    push_probes(810);
+    settle({what, ": remote read and probes"}, restart_cycle + STOPPED_RESULT_CYCLES, done);
+    expect_status(int'(remote_read[191:180]), STATUS_RIGHTS,
+                  $sformatf("%s: remote read in lane 0 with deny 0110 last", what));
+    if (!done) begin
+      recover(what);
+      return;
+    end
+    note($sformatf("%s: the last configuration is used in every lane", what));
+  endtask
+
+  task automatic run_updates_clk_stopped();
+    power_up();
+    for (int count = 1; count <= 4; count++)
+      updates_clk_stopped(count);
+  endtask
+
 endpackage
