@@ -1577,7 +1577,7 @@ eight held 1,794 flops each against the plan's 1,000 to 1,500. From then
 on an RTL change needs a reason from a sign-off or flow report, a review
 finding or a failing test, and names it.
 
-Three changes were made after the freeze, each for the findings named:
+Four changes were made after the freeze, each for the findings named:
 
 * Lane replay buffer (commit 442382b). Run lane-route-2 missed setup at SS
   on the write enables of the list's next pointers (``u_replay.next``),
@@ -1627,5 +1627,17 @@ Three changes were made after the freeze, each for the findings named:
   ``res1_ready`` select load or hold in the port registers' data. Each
   of the 384 data bits gains a hold select, and the synthesized top has
   45,738 cells against 44,741.
+* Configuration crossing (commit 54d54e1). With ``clk`` stopped and
+  ``ring_clk`` running, the open-loop crossing lost transfers, because two
+  toggle flips between ``clk`` samples make no load. After a reset the
+  first transfer was lost when an update followed it, so the lanes started
+  no check, and of two updates made during one stop neither arrived. The
+  bench run ``ring_clk_stopped`` fails on the old crossing (47 errors) and
+  passes on the new one. The crossing is now closed by an acknowledge (see
+  `Ring and crossings`_), which adds the held register and an
+  acknowledge synchronizer to each lane node. A transfer now starts one
+  ``ring_clk`` edge after the update where it started at the update's own
+  edge, within the bounds that the interface states. The latency of checks
+  is unchanged, and every other bench run passes.
 
 .. include:: spec_models.rst
