@@ -373,15 +373,15 @@ it.
 =============  ========  ============  ==================
 Chains         Place     Clock         Flip-flops a chain
 =============  ========  ============  ==================
-5N to 5N+3     lane N    ``clk``       about 1,305
-5N+4           lane N    ``ring_clk``  47
+5N to 5N+3     lane N    ``clk``       about 1,310
+5N+4           lane N    ``ring_clk``  53
 20 to 29       top       ``clk``       about 1,440
 30             top       ``ring_clk``  44
 =============  ========  ============  ==================
 
 The flow stitches the chains after placement. Each level splits the scan
 flip-flops of a clock evenly over that clock's chains, and leaves the first
-stage of every synchronizer out of all of them (two in a lane's
+stage of every synchronizer out of all of them (three in a lane's
 ``ring_clk`` domain and three in the top's). The figures are the
 flip-flop counts of synthesis less those first stages. The stitch stage of
 each level lists the exact length and order of every chain, in

@@ -837,14 +837,15 @@ chain's output inverted when its length is odd.
 =============  ========================  ==========  ==============  ======================
 Chains         Place                     Clock       Flops           Per chain
 =============  ========================  ==========  ==============  ======================
-5N to 5N+3     lane N                    clk         5,220           about 1,305
-5N+4           lane N                    ring_clk    49              47
+5N to 5N+3     lane N                    clk         5,242           about 1,310
+5N+4           lane N                    ring_clk    56              53
 20 to 29       top                       clk         14,378          about 1,440
 30             top                       ring_clk    47              44
 =============  ========================  ==========  ==============  ======================
 
-The flop counts are those of the synthesis figures in the first table,
-split between the domains by the RTL. A ring chain is shorter than its
+The lane's rows give its present netlist (5,298 flip-flops), and the
+top's the synthesis figures of the first table, split between the domains
+by the RTL. A ring chain is shorter than its
 domain by the synchronizer first stages that it leaves out. The ring domain of a lane holds its
 21-bit segment, its configuration register, the ring side of its status
 and configuration crossings and its reset synchronizer. The top's also
