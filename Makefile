@@ -17,7 +17,7 @@ include tests/formal/formal.mk
 .PHONY: help test ci lock design-bench early-lane early-top signoff
 
 help:
-	@echo "make test      checks that CI runs: lock, design and bench, mutants, coverage, flow to global placement, early sign-off, floorplan checks"
+	@echo "make test      checks that CI runs: lock, design and bench, mutants, coverage, lane through scan stitching and the top's floorplan, early sign-off, floorplan and scan checks"
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make mutant-proofs  proofs for the lane's surviving mutants (about a minute)"
 	@echo "make bench     every bench run on the RTL with Verilator"

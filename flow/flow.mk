@@ -21,6 +21,7 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 .PHONY: lane-route lane-final lane-gds lane-views lane-eco lane-check
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-tree top-clock top-grt top-route top-final top-gds top-eco top-path-eco
 .PHONY: ci-flow flow-sdc-check flow-negative-test flow-clean check-floorplan check-floorplan-negative top-pin-straps-negative top-bank-tracks-negative
+.PHONY: ci-top-views ci-top-floorplan ci-top-check top-check
 .PHONY: top-clock-slew-negative
 
 $(FLOW_BUILD)/flow/skeleton_files.txt: FORCE
@@ -104,8 +105,8 @@ lane-gds: lane-final
 lane-views: lane-final
 	$(call openroad_stage,mkv_lane,$(LANE_OUT),views.tcl,views/mkv_lane_FF.lib,flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/6_final.odb $(LANE_OUT)/6_final.spef)
 
-lane-check: lane-place
-	env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+lane-check: lane-stitch
+	env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) FLOW_CHECK_DB=$(LANE_OUT)/4_1_stitch.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
 # Top, with the lane as a black box in synthesis and as its routed views from scan insertion on
 # The clock stage prints the clock-pin slew at TT on its estimates, and global routing stops there unless it is
@@ -171,16 +172,73 @@ flow-sdc-check: lane-place
 	  echo "flow-sdc-check: the top is not placed, its SDC is unchecked" >&2; exit 1; \
 	fi
 
-# CI: the lane through global placement, its floorplan checks, and one check that must fail
-ci-flow: lane-place lane-check flow-negative-test
+# The top's floorplan for CI, on an abstract of the placed lane
+# The top's stages read the lane's views, which exist only once the lane is routed. The lane's outline and pins are
+# fixed at its floorplan, so in CI the top's own floorplan stage runs on views written from the placed lane, in a
+# folder of its own that no later stage reads.
+CI_TOP ?= $(FLOW_BUILD)/ci/mkv_top
+CI_VIEWS := $(CI_TOP)/views
 
-flow-negative-test: lane-place
-	env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) $(OPENROAD) -no_init -exit tests/cases/floorplan_moved_pin.tcl
-	@if env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) FLOW_CHECK_DB=$(LANE_OUT)/negative/moved_pin.odb \
-	    $(OPENROAD) -no_init -exit flow/check_floorplan.tcl; then \
-	  echo "flow-negative-test: check_floorplan passed a lane with a pin on the wrong edge" >&2; exit 1; \
+ci-top-views: lane-place
+	@$(STAGE) $(CI_TOP)/.views.stamp $(CI_TOP)/logs/views.log $(CI_VIEWS)/mkv_lane_SS.lib \
+	  tests/cases/placed_lane_views.tcl $(FLOW_COMMON) flow/mkv_lane/setup.tcl flow/sdc/mkv_lane.func.sdc $(SIGNOFF_SDC) $(LANE_OUT)/4_place.odb -- \
+	  env FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT) CASE_SOURCE=$(LANE_OUT)/4_place.odb CASE_VIEWS=$(CI_VIEWS) \
+	  $(OPENROAD) -no_init -exit tests/cases/placed_lane_views.tcl
+
+ci-top-floorplan: top-synth ci-top-views
+	@mkdir -p $(CI_TOP)
+	@cmp -s $(TOP_OUT)/1_synth.v $(CI_TOP)/1_synth.v || cp $(TOP_OUT)/1_synth.v $(CI_TOP)/1_synth.v
+	$(call openroad_stage,mkv_top,$(CI_TOP),scan.tcl,1_scan.v,$(CI_TOP)/1_synth.v $(CI_VIEWS)/mkv_lane.lef $(CI_VIEWS)/mkv_lane_SS.lib,FLOW_BLOCK_DIR=$(CI_VIEWS))
+	$(call openroad_stage,mkv_top,$(CI_TOP),floorplan.tcl,2_floorplan.odb,flow/mkv_top/floorplan.tcl flow/macro_tracks.tcl $(CI_TOP)/1_scan.v $(CI_VIEWS)/mkv_lane.lef,FLOW_BLOCK_DIR=$(CI_VIEWS))
+
+ci-top-check: ci-top-floorplan
+	@echo "ci-top-check: the top's floorplan stage on an abstract of the placed lane $(LANE_OUT)/4_place.odb"
+	env FLOW_LEVEL=mkv_top FLOW_OUT=$(CI_TOP) FLOW_BLOCK_DIR=$(CI_VIEWS) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+# The same check on the top's floorplan from the routed lane's views, outside CI
+top-check: top-floorplan
+	env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=$(LANE_OUT)/views $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+# CI: the lane through scan stitching and the top's floorplan on the lane's abstract, their floorplan and scan
+# checks, and the checks on bad inputs
+ci-flow: lane-stitch lane-check ci-top-check flow-negative-test
+
+# Run the floorplan check on a bad database, and fail unless it stops on a miss with each named check failing
+# Arguments: label, log folder, environment, check names with a dot for each space
+define floorplan_miss
+	@mkdir -p $(2)
+	@echo "flow-negative-test: $(1)"
+	@status=0; env $(3) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(2)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^FAIL |^check_floorplan: [0-9]+ of' $(2)/$(1).log | sed 's/^/  /'; \
+	missing=""; \
+	for name in $(4); do grep -q "^FAIL $$name" $(2)/$(1).log || missing="$$missing $$name"; done; \
+	if [ $$status -eq 1 ] && [ -z "$$missing" ]; then \
+	  echo "flow-negative-test: check_floorplan failed on $(1), as it must"; \
 	else \
-	  echo "flow-negative-test: check_floorplan failed on the moved pin, as it must"; \
+	  echo "flow-negative-test: check_floorplan did not fail on $(1) as it must (exit $$status, not failed:$$missing)" >&2; exit 1; \
+	fi
+endef
+
+# A lane pin moved north, the lane's chains miswired, and the top's result pins moved west with a bank turned
+LANE_CASE = FLOW_LEVEL=mkv_lane FLOW_OUT=$(LANE_OUT)
+TOP_CASE = FLOW_LEVEL=mkv_top FLOW_OUT=$(CI_TOP) FLOW_BLOCK_DIR=$(CI_VIEWS)
+CHAIN_CHECKS := chain_count chain_lengths chain_clocks chain_first_stages chain_coverage
+
+flow-negative-test: lane-stitch ci-top-floorplan
+	env $(LANE_CASE) $(OPENROAD) -no_init -exit tests/cases/floorplan_moved_pin.tcl
+	$(call floorplan_miss,moved_pin,$(LANE_OUT)/negative,$(LANE_CASE) FLOW_CHECK_DB=$(LANE_OUT)/negative/moved_pin.odb,signal_pins)
+	env $(LANE_CASE) CASE_SOURCE=$(LANE_OUT)/4_1_stitch.odb CASE_CHAINS=$(LANE_OUT)/reports/scan_chains.txt \
+	  CASE_DB=$(LANE_OUT)/negative/scan_chains_miswired.odb $(OPENROAD) -no_init -exit tests/cases/scan_chains_miswired.tcl
+	$(call floorplan_miss,scan_chains_miswired,$(LANE_OUT)/negative,$(LANE_CASE) FLOW_CHECK_DB=$(LANE_OUT)/negative/scan_chains_miswired.odb,$(CHAIN_CHECKS))
+	env CASE_SOURCE=$(CI_TOP)/2_floorplan.odb CASE_DB=$(CI_TOP)/negative/floorplan_moved.odb $(OPENROAD) -no_init -exit tests/cases/top_floorplan_moved.tcl
+	$(call floorplan_miss,top_floorplan_moved,$(CI_TOP)/negative,$(TOP_CASE) FLOW_CHECK_DB=$(CI_TOP)/negative/floorplan_moved.odb,pins.results bank.g_bank)
+	@status=0; env $(LANE_CASE) FLOW_CHECK_DB=$(LANE_OUT)/negative/no_such.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+	  > $(LANE_OUT)/negative/no_database.log 2>&1 || status=$$?; \
+	tail -n 1 $(LANE_OUT)/negative/no_database.log | sed 's/^/  /'; \
+	if [ $$status -eq 2 ]; then \
+	  echo "flow-negative-test: check_floorplan stopped without a database, as it must"; \
+	else \
+	  echo "flow-negative-test: check_floorplan did not stop without a database (exit $$status)" >&2; exit 1; \
 	fi
 
 # The top's clock-slew check, seen to fail on a leaf buffer moved 80 um from its sinks (it runs after global routing)
@@ -206,7 +264,7 @@ top-pin-straps-negative: top-pdn
 top-bank-tracks-negative: top-floorplan
 	env FLOW_LEVEL=mkv_top FLOW_OUT=$(TOP_OUT) $(OPENROAD) -no_init -exit tests/cases/bank_off_track.tcl
 
-check-floorplan: lane-check
+check-floorplan: lane-check ci-top-check
 
 check-floorplan-negative: flow-negative-test
 
@@ -217,4 +275,4 @@ $(LANE_OUT)/views/mkv_lane_FF.lib: lane-views ;
 $(TOP_OUT)/1_synth.v: top-synth ;
 
 flow-clean:
-	rm -rf $(LANE_OUT) $(TOP_OUT)
+	rm -rf $(LANE_OUT) $(TOP_OUT) $(FLOW_BUILD)/ci

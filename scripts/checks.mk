@@ -26,7 +26,7 @@ OWN_CHECKS := check-fourstate check-slvt-share check-hold-buffers check-utilizat
   check-scan-in-func
 
 .PHONY: own-checks own-checks-negative $(OWN_CHECKS) check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative
-.PHONY: check-order-path-negative check-scan-in-func-negative
+.PHONY: check-order-path-negative check-scan-in-func-negative check-flat-clocks-negative placed-netlists
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -125,6 +125,15 @@ define expect_miss
 	fi
 endef
 
+# Run a check on a bad input, and fail unless it reports a miss on the named figure
+# Arguments: name, command, figure
+define expect_figure_miss
+	$(call expect_miss,$(1),$(2))
+	@grep -m1 "$(3) .*FAIL$$" $(CASES_OUT)/$(1).log | sed 's/^/  /' || \
+	  { echo "own-checks-negative: $(1) missed, but not on '$(3)'"; exit 1; }
+	@echo "own-checks-negative: $(1) missed on '$(3)'"
+endef
+
 # Run a check on an input that lacks what it reads, and fail unless it stops with code 2
 # Arguments: name, command
 define expect_cannot_run
@@ -143,11 +152,13 @@ endef
 PLACED_NETLISTS = TOP_NETLIST=$(CASES_OUT)/mkv_top_placed.v LANE_NETLIST=$(CASES_OUT)/mkv_lane_placed.v CHECK_PARASITICS=none
 NEGATIVE_CLOCK_TREE = CHECK_CORNER=SS $(PLACED_NETLISTS) $(STA_CHECK) scripts/clock_tree.tcl
 NEGATIVE_FLAT_TIMING = CHECK_CORNER=SS CHECK_MODE=func $(PLACED_NETLISTS) REPORT_DIR=$(CASES_OUT)/flat_timing $(STA_CHECK) scripts/flat_timing.tcl
+NEGATIVE_FLAT_CLOCKS = CHECK_CORNER=SS CHECK_MODE=shift CHECK_EXTRA_SDC=tests/cases/flat_scan_en_held.sdc $(PLACED_NETLISTS) \
+  REPORT_DIR=$(CASES_OUT)/flat_clocks $(STA_CHECK) scripts/flat_timing.tcl
 NEGATIVE_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py mkv_lane --netlist $(CASES_OUT)/mkv_lane_placed.v \
   --chains $(CASES_OUT)/scan_chains_unstitched.txt --out $(CASES_OUT)/scan_shift_unstitched --flow-home $(FLOW_HOME)
 
-own-checks-negative: lane-place top-place check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative \
-  check-order-path-negative check-scan-in-func-negative
+own-checks-negative: placed-netlists check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative \
+  check-order-path-negative check-scan-in-func-negative check-flat-clocks-negative
 	@mkdir -p $(CASES_OUT)
 	$(PYTHON) tests/cases/fourstate_no_reset.py --files $(RTL_FILE_LIST) --out $(CASES_OUT)/fourstate_no_reset
 	$(call expect_miss,fourstate,$(PYTHON) scripts/fourstate.py --files $(CASES_OUT)/fourstate_no_reset/files.txt --out $(CASES_OUT)/fourstate)
@@ -157,8 +168,6 @@ own-checks-negative: lane-place top-place check-ir-budget-negative check-lane-ma
 	$(call expect_miss,utilization,CHECK_DB=$(LANE_OUT)/4_place.odb CHECK_LIMIT=70 $(OR_CHECK) scripts/utilization.tcl)
 	CASE_SOURCE=$(TOP_OUT)/4_place.odb CASE_DB=$(CASES_OUT)/channels_wide.odb $(OR_CHECK) tests/cases/channels_wide.tcl
 	$(call expect_miss,channels,CHECK_DB=$(CASES_OUT)/channels_wide.odb $(OR_CHECK) scripts/channels.tcl)
-	CASE_SOURCE=$(LANE_OUT)/4_place.odb CASE_NETLIST=$(CASES_OUT)/mkv_lane_placed.v $(OR_CHECK) tests/cases/placed_netlist.tcl
-	CASE_SOURCE=$(TOP_OUT)/4_place.odb CASE_NETLIST=$(CASES_OUT)/mkv_top_placed.v $(OR_CHECK) tests/cases/placed_netlist.tcl
 	$(call expect_miss,clock_tree,$(NEGATIVE_CLOCK_TREE))
 	$(call expect_miss,flat_timing,$(NEGATIVE_FLAT_TIMING))
 	$(PYTHON) tests/cases/scan_chains_unstitched.py --out $(CASES_OUT)/scan_chains_unstitched.txt
@@ -169,6 +178,17 @@ own-checks-negative: lane-place top-place check-ir-budget-negative check-lane-ma
 	$(PYTHON) scripts/scan_shift.py mkv_lane --netlist $(CASES_OUT)/scan_short/mkv_lane.v \
 	  --chains $(CASES_OUT)/scan_short/scan_chains.txt --out $(CASES_OUT)/scan_shift_short --flow-home $(FLOW_HOME)
 	@echo "own-checks-negative: every check failed on its bad input"
+
+# Netlists of the placed levels, for the flat checks that have no built tree or extracted parasitics to read
+placed-netlists: lane-place top-place
+	@mkdir -p $(CASES_OUT)
+	CASE_SOURCE=$(LANE_OUT)/4_place.odb CASE_NETLIST=$(CASES_OUT)/mkv_lane_placed.v $(OR_CHECK) tests/cases/placed_netlist.tcl
+	CASE_SOURCE=$(TOP_OUT)/4_place.odb CASE_NETLIST=$(CASES_OUT)/mkv_top_placed.v $(OR_CHECK) tests/cases/placed_netlist.tcl
+
+# Time the flat design in shift mode with scan_en held at 1 at the clock gates again, as the shift constraints
+# alone do, which must leave the registers behind the gates without a clock
+check-flat-clocks-negative: placed-netlists
+	$(call expect_figure_miss,flat_clocks,$(NEGATIVE_FLAT_CLOCKS),clock pins without an arrival)
 
 # Test the IR budget on hand-written reports, with one rail over the sum, a control within it, and a rail and a report missing
 IR_CASES := tests/cases/ir_budget

@@ -127,6 +127,21 @@ proc read_flat_design {corner mode} {
   puts "$::check_name: reading $sdc"
   source $sdc
 
+  # Hold scan_en at 1 on the scan flops alone in shift mode
+  # Every clock gate takes scan_en as its test enable, and an ICG whose SE is held at 1 passes no rising edge, so
+  # the shift constraints leave every register behind a gate without a clock. The gates' SE pins are freed here.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $enables
+    puts "$::check_name: scan_en held at 1 on [llength $enables] scan flop SE pins, free at the clock gates"
+  }
+  set extra [setting CHECK_EXTRA_SDC none]
+  if {$extra ne "none"} {
+    puts "$::check_name: reading $extra"
+    source $extra
+  }
+
   # Carry the lanes' scan-input exception into the flat netlist
   # The top's functional constraints end it at the lanes' scan_in pins, which are endpoints only in the lane's view.
   # Flat, the same paths run on through those pins to the flip-flops' SI pins, so they are excepted through them.
@@ -142,4 +157,37 @@ proc read_flat_design {corner mode} {
   set_timing_derate -early 0.90 -cell_delay $typical_only
   set_timing_derate -late 1.10 -cell_delay $typical_only
   return $lanes
+}
+
+# List the clock pins of every flip-flop, latch and memory
+# all_registers leaves out the register files' write clock pins, so the memories' clock pins are taken from their
+# Liberty ports instead.
+proc register_clock_pins {} {
+  global project_macros
+  set pins [all_registers -clock_pins]
+  foreach macro $project_macros {
+    set clock_ports [lmap port [get_lib_pins -quiet */$macro/*] {
+      expr {[get_property $port is_clock] ? [get_property $port name] : [continue]}
+    }]
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
+      foreach port [lsort -unique $clock_ports] {
+        lappend pins [get_pins [get_full_name $cell]/$port]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# List the pins that miss a rising or a falling clock arrival
+proc pins_without_clock {pins} {
+  set missing {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      if {[string equal -nocase [get_property $pin arrival_max_$edge] -inf]} {
+        lappend missing [get_full_name $pin]
+        break
+      }
+    }
+  }
+  return $missing
 }

@@ -9,6 +9,14 @@ set report_dir [setting REPORT_DIR build/own_checks/flat_timing]
 set check_name "flat_timing $mode $corner"
 set lanes [read_flat_design $corner $mode]
 
+# Find the register clock pins that no clock reaches
+set clock_pins [register_clock_pins]
+set unclocked [pins_without_clock $clock_pins]
+puts "$check_name: [llength $clock_pins] register clock pins, [llength $unclocked] missing a clock arrival"
+if {[llength $unclocked]} {
+  puts "$check_name: first without a clock: [join [lrange $unclocked 0 4] {, }]"
+}
+
 # Find the worst setup and hold paths, over the whole design and across the lane boundary
 file mkdir $report_dir
 set report $report_dir/[string tolower ${mode}_$corner].txt
@@ -42,6 +50,7 @@ foreach {check side} {setup max hold min} {
   sta::redirect_file_end
 }
 
+judge "clock pins without an arrival" [llength $unclocked] pins <= 0
 dict for {check values} $figures {
   lassign $values worst crossing
   judge "$check slack" $worst ps >= 0
