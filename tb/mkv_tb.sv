@@ -286,7 +286,6 @@ module mkv_tb;
   initial begin wait (started); if (test_name == "backpressure") begin mkv_tb_runs_cases_pkg::run_backpressure(); close_run(); end end
   initial begin wait (started); if (test_name == "failures") begin mkv_tb_runs_checks_pkg::run_failures(); close_run(); end end
   initial begin wait (started); if (test_name == "unwritten") begin mkv_tb_runs_checks_pkg::run_unwritten(); close_run(); end end
-  initial begin wait (started); if (test_name == "ring") begin mkv_tb_runs_control_pkg::run_ring(); close_run(); end end
   initial begin wait (started); if (test_name == "resets") begin mkv_tb_runs_control_pkg::run_resets(); close_run(); end end
 
   // Runs of two phases
@@ -296,6 +295,17 @@ module mkv_tb;
       mkv_tb_runs_traffic_pkg::run_one_lane();
       start_phase("random_qp");
       mkv_tb_runs_traffic_pkg::run_random_qp();
+      close_run();
+    end
+  end
+
+  // Ring: shifts, updates and status, then the time an update takes to reach a check
+  initial begin
+    wait (started);
+    if (test_name == "ring") begin
+      mkv_tb_runs_control_pkg::run_ring();
+      start_phase("update_timing");
+      mkv_tb_runs_control_pkg::run_update_timing();
       close_run();
     end
   end
@@ -341,6 +351,7 @@ module mkv_tb;
     latency_of_tag.delete();
     status_of_tag.delete();
     accepted_of_tag.delete();
+    accepted_at_of_tag.delete();
     taken_at_of_tag.delete();
     note($sformatf("phase start, seed %0d, both resets next", seed_value));
   endtask

@@ -140,6 +140,166 @@ package mkv_tb_runs_control_pkg;
     note($sformatf("status during traffic: %0d updates done", ROUNDS));
   endtask
 
+  // Phase update_timing of run ring. Each round makes one update alone, 11 to 14 ring_clk cycles
+  // after the one before, which swaps every lane between deny 0100 and deny 0000, while one lane
+  // takes a remote read (access bit 2) in every cycle, so every update changes the reads' outcome.
+  //
+  // The bound is counted in edges of both clocks. With no transfer on its way, the toggle flips at
+  // the ring_clk edge after the one at which the update acts. The clk side loads the new
+  // configuration at the third clk edge after the flip and the lane's configuration register
+  // takes it at the fourth. A request accepted at clk edge A enters the stage 6 register at edge
+  // A + 5, and stage 6 compares it with deny in the cycle that follows, so every request accepted
+  // from 5 cycles before that fourth edge on must see the new configuration. One clk edge is added
+  // for a synchronizer sample that misses the flip, which puts the bound 5 cycles before the fifth
+  // clk edge after the flip. Requests accepted earlier may see either configuration.
+  localparam int TIMING_ROUNDS = 20;
+  localparam logic [4:0] TIMING_DENY = 5'b0_0100;
+
+  int timing_lane;
+  bit timing_stop;
+  int timing_tags[$];
+  int timing_lane_of_tag[int];
+
+  function automatic logic [191:0] remote_read(int lane, int number);
+    return make_request(24'(probe_region), 8'h3C, qpn_in_lane(lane, number), 24'h00C0DE,
+                        64'h0000_4000_0000_0100, 32'h40, 4'b0100, next_tag());
+  endfunction
+
+  // Offer one remote read a cycle into the lane of the round until the rounds are done
+  task automatic timing_reads();
+    logic [191:0] read;
+    int count;
+    while (!timing_stop) begin
+      while (room(2)) begin
+        read = remote_read(timing_lane, 920 + count % 3);
+        timing_tags.push_back(int'(read[191:180]));
+        timing_lane_of_tag[int'(read[191:180])] = timing_lane;
+        push_request(read, count % 2);
+        count++;
+      end
+      @(clk_tick);
+    end
+  endtask
+
+  task automatic run_update_timing();
+    int lane_of_round[TIMING_ROUNDS];
+    logic [3:0] old_status[TIMING_ROUNDS];
+    logic [3:0] new_status[TIMING_ROUNDS];
+    real act_at[TIMING_ROUNDS];
+    real bound_at[TIMING_ROUNDS];
+    real flip_at;
+    real after_edge;
+    real accepted_at;
+    real window_end;
+    real first_late;
+    real last_old;
+    logic [191:0] sample;
+    logic [3:0] status;
+    int checked;
+    int late;
+    int checked_all;
+    int cycles_before;
+    int tightest;
+    int tag;
+
+    power_up();
+    write_probe_region();
+    drain("probe region");
+    ring_configure({4{TIMING_DENY}});
+    wait_config();
+
+    // Fill every lane's cache with the probe region, so that every read hits
+    for (int lane = 0; lane < 4; lane++)
+      push_request(remote_read(lane, 920), lane % 2);
+    drain("update timing: caches filled");
+    sample = remote_read(0, 920);
+    find_edges();
+    wait_ring_cycles(10);
+
+    timing_stop = 1'b0;
+    timing_lane = 0;
+    timing_tags.delete();
+    timing_lane_of_tag.delete();
+    fork
+      timing_reads();
+      begin
+        for (int round = 0; round < TIMING_ROUNDS; round++) begin
+          timing_lane = round % 4;
+          lane_of_round[round] = timing_lane;
+          wait_ring_cycles(3 + round % 4);
+          old_status[round] = check_status(sample, context_now[probe_region], 1'b1,
+                                           lane_config_now(timing_lane));
+          ring_update();
+          new_status[round] = check_status(sample, context_now[probe_region], 1'b1,
+                                           lane_config_now(timing_lane));
+
+          // Count the bound from the update's own edge
+          act_at[round] = $realtime + ring_period / 2.0;
+          flip_at = edge_after(ring_rise, ring_period, act_at[round], 1);
+          bound_at[round] = edge_after(clk_rise, clk_period, flip_at, 5) - 5.0 * clk_period;
+          after_edge = flip_at - (edge_after(clk_rise, clk_period, flip_at, 1) - clk_period);
+          note($sformatf("round %0d: lane %0d reads, the toggle flips %0.0f ps after a clk edge, bound %0.3f ns after the update's edge",
+                         round, timing_lane, after_edge * 1000.0, bound_at[round] - act_at[round]));
+          if (new_status[round] == old_status[round])
+            fail($sformatf("bench: round %0d: the update leaves the outcome of a remote read at %0d, so the case was not made",
+                           round, new_status[round]));
+          wait_ring_cycles(6);
+        end
+        timing_stop = 1'b1;
+      end
+    join
+    drain("update timing reads");
+
+    // Reads accepted from the bound until the next update must have the new outcome
+    tightest = -1;
+    for (int round = 0; round < TIMING_ROUNDS; round++) begin
+      window_end = round + 1 < TIMING_ROUNDS ? act_at[round + 1] : $realtime;
+      checked = 0;
+      late = 0;
+      first_late = 0.0;
+      last_old = 0.0;
+      foreach (timing_tags[i]) begin
+        tag = timing_tags[i];
+        if (timing_lane_of_tag[tag] != lane_of_round[round] || !accepted_at_of_tag.exists(tag))
+          continue;
+        accepted_at = accepted_at_of_tag[tag];
+        if (accepted_at < act_at[round] || accepted_at >= window_end)
+          continue;
+        if (!status_of_tag.exists(tag)) begin
+          fail($sformatf("round %0d: no result for tag 0x%03h", round, tag));
+          continue;
+        end
+        status = status_of_tag[tag];
+        if (accepted_at < bound_at[round] - 0.001) begin
+          if (status == old_status[round] && accepted_at > last_old)
+            last_old = accepted_at;
+          continue;
+        end
+        checked++;
+        if (status == old_status[round]) begin
+          if (late == 0)
+            first_late = accepted_at;
+          late++;
+        end
+      end
+      if (late != 0)
+        fail($sformatf("round %0d: %0d reads into lane %0d accepted at or after the bound got status %0d of the old configuration, the first %0d cycles after the bound, where the new one gives %0d",
+                       round, late, lane_of_round[round], old_status[round],
+                       $rtoi((first_late - bound_at[round]) / clk_period + 0.5), new_status[round]));
+      checked_all += checked;
+      if (checked == 0)
+        fail($sformatf("round %0d: no read accepted between the bound and the next update, so the case was not made",
+                       round));
+      if (last_old > 0.0) begin
+        cycles_before = $rtoi((bound_at[round] - last_old) / clk_period + 0.5);
+        if (tightest < 0 || cycles_before < tightest)
+          tightest = cycles_before;
+      end
+    end
+    note($sformatf("update timing: %0d rounds, %0d reads, %0d of them checked after the bound, the latest old outcome %0d cycles before it",
+                   TIMING_ROUNDS, timing_tags.size(), checked_all, tightest));
+  endtask
+
   // Traffic with misses while a reset hits
   task automatic reset_in_traffic(bit main, bit ring, real low_ns, string what);
     bit stop;

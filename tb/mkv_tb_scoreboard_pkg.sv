@@ -67,6 +67,7 @@ package mkv_tb_scoreboard_pkg;
   int latency_of_tag[int];
   logic [3:0] status_of_tag[int];
   longint accepted_of_tag[int];
+  real accepted_at_of_tag[int];
   real taken_at_of_tag[int];
 
   function automatic string describe(logic [191:0] result);
@@ -138,6 +139,7 @@ package mkv_tb_scoreboard_pkg;
     entry.accepted = cycle;
     expected[qpn].push_back(entry);
     accepted_of_tag[int'(request[191:180])] = cycle;
+    accepted_at_of_tag[int'(request[191:180])] = at;
     outstanding++;
     accepted_count++;
     accepted_in_lane[entry.lane]++;
