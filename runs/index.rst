@@ -105,6 +105,9 @@ lane-signoff-12    74ea4ca*  mkv_lane  sign-off   +1.0       0            +8.4  
 top-grt-28         8cdd677   mkv_top   clock      +1.9       0            +9.3       n/a       n/a    9,491.9         n/a
 top-grt-28         9667c2a   mkv_top   grt        -14.4      -15.4        +9.4       0         n/a    9,577.6         50.3%
 top-route-12       9667c2a   mkv_top   route      -46.4      n/a          -8.3       0         0      n/a             n/a
+lane-route-15      54d54e1   mkv_lane  GDS        +0.5       0            +9.4       0         0      4,148           n/a
+lane-signoff-13    2d5db70   mkv_lane  sign-off   +0.3       0            +9.3       0         0      4,148           n/a
+lane-signoff-14    a3f203c   mkv_lane  sign-off   +0.3       0            +9.3       0         0      4,148           n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -167,3 +170,4 @@ Records
 * ``top-signoff-3.rst``: the top's sign-off on top-route-11, with the drop, hold, scan outputs and lane LEF passing, and the chains of wire buffers behind the request port buffers
 * ``top-eco-3.rst``: the path ECO stage after the timing ECO, which removes the chains of wire buffers behind the request port buffers (top-eco-1 to -3), the top's sign-off on its layout (top-signoff-4, top-record-4) and the closing ``make signoff`` (top-closing-1)
 * ``top-grt-28.rst``: the top's clock leaves placed at their sinks' centres and the TT clock-slew check (top-grt-28) and its route (top-route-12), three trials of hold margin at global routing, and the lane rebuilt on a new machine and signed off with ``--release`` (lane-route-14, lane-signoff-12)
+* ``lane-route-15.rst``: the lane with the configuration crossing closed by an acknowledge (lane-route-15), its record figures renewed and SIGNOFF PASS with ``--release`` (lane-signoff-13 and -14)

@@ -8,19 +8,19 @@ mkv_lane,bench_random_qp_hits_per_cycle_x1000,1982
 mkv_lane,bench_random_qp_loss_permille,8
 mkv_lane,bench_random_qp_ready_low_permille,8
 mkv_lane,bench_refill_latency_cycles,6
-mkv_lane,cell_area_um2,4171.88
+mkv_lane,cell_area_um2,4148.37
 mkv_lane,core_area_um2,9047.53
 mkv_lane,die_area_um2,9254.92
-mkv_lane,excepted_endpoints,196
+mkv_lane,excepted_endpoints,204
 mkv_lane,exceptions,14
-mkv_lane,hold_slack_ns,0.008386
+mkv_lane,hold_slack_ns,0.009318
 mkv_lane,max_delays_ns,28.114
 mkv_lane,period_ns,0.888
-mkv_lane,power_mw,43.7076
-mkv_lane,setup_slack_ns,0.001047
-mkv_lane,synth_cells,24543
-mkv_lane,timed_endpoints,22600
-mkv_lane,wire_length_um,193910
+mkv_lane,power_mw,43.6096
+mkv_lane,setup_slack_ns,0.000344
+mkv_lane,synth_cells,24315
+mkv_lane,timed_endpoints,22628
+mkv_lane,wire_length_um,191758
 mkv_top,bench_cycles,6397
 mkv_top,bench_hit_checks,8000
 mkv_top,bench_hit_cycles,4000
