@@ -84,7 +84,6 @@
       "+test=unwritten",
       "+test=ring",
       "+test=resets",
-      "+test=ring_clk_stopped",
       "+test=starvation"
     ],
     "timescale": "1ns/1ps"

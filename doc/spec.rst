@@ -1633,8 +1633,8 @@ Four changes were made after the freeze, each for the findings named:
   toggle flips between ``clk`` samples make no load. After a reset the
   first transfer was lost when an update followed it, so the lanes started
   no check, and of two updates made during one stop neither arrived. The
-  bench run ``ring_clk_stopped`` fails on the old crossing (47 errors) and
-  passes on the new one. The crossing is now closed by an acknowledge (see
+  bench's ring run, in its phases ``after_reset`` and ``last_update``,
+  fails on the old crossing (47 errors) and passes on the new one. The crossing is now closed by an acknowledge (see
   `Ring and crossings`_), which adds the held register and an
   acknowledge synchronizer to each lane node. A transfer now starts one
   ``ring_clk`` edge after the update where it started at the update's own

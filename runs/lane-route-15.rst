@@ -4,8 +4,9 @@ Lane with the acknowledged configuration crossing
 The lane's configuration crossing lost transfers while ``clk`` was
 stopped and ``ring_clk`` ran, because two toggle flips between ``clk``
 samples make no load. After a reset the lanes then started no check, and
-of two updates made in one stop neither arrived. The bench run
-``ring_clk_stopped`` shows both on the old crossing (47 errors, for
+of two updates made in one stop neither arrived. The bench's ring run, in
+its phases ``after_reset`` and ``last_update``, shows both on the old
+crossing (47 errors, for
 example ``8 of 8 results missing 300 cycles after clk ran again`` and
 ``2 updates while clk was stopped: ... status 0, case written for 5``)
 and passes on the crossing closed by an acknowledge (commit 54d54e1).

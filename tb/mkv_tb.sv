@@ -269,8 +269,7 @@ module mkv_tb;
     join_none
 
     if (!(test_name inside {"workload", "latency", "random", "one_lane", "starvation", "races", "full",
-                            "backpressure", "failures", "unwritten", "ring", "resets",
-                            "ring_clk_stopped"})) begin
+                            "backpressure", "failures", "unwritten", "ring", "resets"})) begin
       fail($sformatf("no run named %s", test_name));
       close_run();
     end
@@ -299,21 +298,14 @@ module mkv_tb;
     end
   end
 
-  // Ring: shifts, updates and status, then the time an update takes to reach a check
+  // Ring: shifts, updates and status, the time an update takes to reach a check, and updates
+  // while clk is stopped, after each reset and several in one stop
   initial begin
     wait (started);
     if (test_name == "ring") begin
       mkv_tb_runs_control_pkg::run_ring();
       start_phase("update_timing");
       mkv_tb_runs_control_pkg::run_update_timing();
-      close_run();
-    end
-  end
-
-  // Ring configuration updates while clk is stopped: after each reset, and several in one stop
-  initial begin
-    wait (started);
-    if (test_name == "ring_clk_stopped") begin
       mkv_tb_runs_control_pkg::stopped_setup();
       start_phase("after_reset");
       mkv_tb_runs_control_pkg::run_reset_clk_stopped();

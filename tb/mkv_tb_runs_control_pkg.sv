@@ -513,7 +513,7 @@ package mkv_tb_runs_control_pkg;
     note("checks held through a ring reset: 4 lanes done");
   endtask
 
-  // Run ring_clk_stopped
+  // Ring run, phases after_reset and last_update
   // Whatever clk does, the first configuration transfer after a reset must arrive, and the last
   // configuration written must reach the clk side once clk runs again.
 

@@ -6,7 +6,7 @@
 # waiting for the clk side, and the clk side loads the ring side's configuration register on a
 # toggle change. While clk is stopped two flips cancel, so the first transfer after a reset is lost
 # when an update follows it, and of two updates neither arrives. For the negative case of
-# +test=ring_clk_stopped.
+# +test=ring, phases after_reset and last_update.
 
 import argparse
 import shutil
