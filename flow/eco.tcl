@@ -5,6 +5,11 @@
 # only their nets are routed again.
 
 source flow/common.tcl
+
+# Read the H-tree's layers and nets where the level has one
+if {[info exists ::env(FLOW_HTREE)]} {
+  source $::env(FLOW_HTREE)
+}
 source flow/hold.tcl
 read_views $corners
 read_db $out/5_2_route.odb
@@ -161,7 +166,8 @@ proc reroute_changes {cells marker_file} {
 
   # Route again, without its non-default rule, every net on which the detailed router left a marker
   # In the lane's first clean route, the only markers left were Rect Only ones where a clock net at double width
-  # met a via or a pin on M4 or M5.
+  # met a via or a pin on M4 or M5. The H-tree's nets keep their rule, which covers only its own layers.
+  set htree [expr {[info commands htree_nets] ne "" ? [htree_nets] : {}}]
   set marked 0
   if {$marker_file ne "" && [file exists $marker_file]} {
     set file [open $marker_file]
@@ -179,7 +185,9 @@ proc reroute_changes {cells marker_file} {
         if {![dict exists $touched [$net getName]]} {
           incr marked
         }
-        $net setNonDefaultRule NULL
+        if {$net ni $htree} {
+          $net setNonDefaultRule NULL
+        }
         dict set touched [$net getName] $net
       }
     }
@@ -191,7 +199,8 @@ proc reroute_changes {cells marker_file} {
   # At the top, 1,204 new and moved cells among the routed wires of the logic strip left 3,479 markers after the
   # incremental route, and its passes stopped gaining from the fifth on (top-route-8). A level that sets
   # eco_reroute_limit has every signal net's wires removed once more cells than that have changed, or once the
-  # incremental route fails; the clock nets keep theirs. The guides are made again for every net.
+  # incremental route fails; the clock nets keep theirs. The guides are made again for every net but the
+  # H-tree's (see route_globally).
   set full [expr {[info exists ::eco_reroute_limit] && $changed > $::eco_reroute_limit}]
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -200,8 +209,7 @@ proc reroute_changes {cells marker_file} {
     }
   }
   if {!$full} {
-    set_layer_adjustments
-    global_route -allow_congestion
+    route_globally
     if {![route_touched] && [info exists ::eco_reroute_limit]} {
       set full 1
     }
@@ -210,8 +218,7 @@ proc reroute_changes {cells marker_file} {
   if {$full} {
     set rerouted [expr {$rerouted + [unroute_signal_nets]}]
     puts "ECO unrouted $rerouted nets, every signal net among them"
-    set_layer_adjustments
-    global_route -allow_congestion
+    route_globally
     detailed_route -output_drc $::eco_drc_report -droute_end_iter 24 -verbose 1
   } else {
     puts "ECO unrouted $rerouted nets"
@@ -220,6 +227,34 @@ proc reroute_changes {cells marker_file} {
   global_connect
   check_placement -verbose
   return [list $changed $rerouted $marked [drt::detailed_route_num_drvs]]
+}
+
+# Route globally the nets without wires, but the H-tree's
+# A global route gives an H-tree net that has lost its wires the layers of the other clock nets. Each such net is
+# marked special for the route, which the global router leaves out, so it keeps the guides of the global routing
+# stage on the H-tree's layers, and the detailed router routes it there again.
+proc route_globally {} {
+  set kept {}
+  if {[info commands htree_nets] ne ""} {
+    foreach net [htree_nets] {
+      if {[$net getWire] ne "NULL"} {
+        continue
+      }
+      if {![llength [$net getGuides]]} {
+        error "H-tree net [$net getName] has neither wires nor guides"
+      }
+      $net setSpecial
+      lappend kept $net
+    }
+  }
+  set_layer_adjustments
+  global_route -allow_congestion
+  foreach net $kept {
+    $net clearSpecial
+  }
+  if {[llength $kept]} {
+    puts "Left [llength $kept] H-tree nets to their guides on the H-tree's layers"
+  }
 }
 
 # Route the nets without wires, keeping the others
@@ -244,7 +279,7 @@ proc route_touched {} {
     }
     puts "Route attempt $attempt stopped at $cell, which loses its wires too"
     unroute_cell $cell
-    global_route -allow_congestion
+    route_globally
   }
   set left [drt::detailed_route_num_drvs]
   if {$left} {

@@ -141,19 +141,19 @@ top-clock: top-tree
 	$(call clock_slew_check,5_clock.odb,placement,0)
 
 top-grt: top-clock
-	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/htree.tcl flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	$(call clock_slew_check,5_1_grt.odb,global_routing,1)
 
 top-route: top-grt
 	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-eco: top-route
-	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/htree.tcl flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	@cat $(TOP_OUT)/reports/eco_summary.txt
 
 # The path ECO reads the timing ECO's procedures from its script
 top-path-eco: top-eco
-	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/eco.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/htree.tcl flow/eco.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	@cat $(TOP_OUT)/reports/path_eco_summary.txt
 
 top-final: top-path-eco

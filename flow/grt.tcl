@@ -1,6 +1,11 @@
 # Global routing
 
 source flow/common.tcl
+
+# Read the H-tree's layers and nets where the level has one
+if {[info exists ::env(FLOW_HTREE)]} {
+  source $::env(FLOW_HTREE)
+}
 file delete -force $out/reports/grt_moves.txt $out/reports/grt_moves_second.txt $out/reports/congestion_second.rpt
 read_views $corners
 read_db $out/5_clock.odb
@@ -47,6 +52,64 @@ if {[file exists $out/reports/congestion.rpt] && [file size $out/reports/congest
   set listed [regexp -all {violation type} [read $file]]
   close $file
   puts "GRT's 2D stage left $listed gcells over, listed in $report_2d; its last table shows no overflow"
+}
+
+# Route the H-tree again on its own layers
+# The router has one layer range for the clock nets that reach no register and one for all other nets, and the
+# nets named by set_nets_to_route would stay the only ones that it routes for the rest of the session. An
+# incremental route takes a net again only once its pins have moved, so the H-tree's loads are taken off in one
+# incremental round and put back in the next, with both ranges set to the H-tree's layers. Every other net keeps
+# its guides.
+if {[info exists htree_layers]} {
+  set htree [htree_nets]
+  set htree_loads {}
+  set_routing_layers -signal $htree_layers -clock $htree_layers
+  global_route -start_incremental
+  foreach net $htree {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend htree_loads $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_htree.rpt -allow_congestion
+  global_route -start_incremental
+  foreach {iterm net} $htree_loads {
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_htree.rpt -allow_congestion
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+  # Stop unless every guide of the H-tree below its layers is a single gcell at one of its pins
+  set low_guides {}
+  set top_level [[[ord::get_db_tech] findLayer [lindex [split $htree_layers -] 0]] getRoutingLevel]
+  foreach net $htree {
+    set pins [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getRoutingLevel] >= $top_level} {
+        continue
+      }
+      set at_pin 0
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+          set at_pin 1
+        }
+      }
+      if {!$at_pin || max([$box dx], [$box dy]) > 1.5 * min([$box dx], [$box dy])} {
+        lappend low_guides "[$net getName] on [[$guide getLayer] getName]"
+      }
+    }
+  }
+  if {[llength $low_guides]} {
+    error "[llength $low_guides] guides of the H-tree run below $htree_layers, first [lindex $low_guides 0]"
+  }
+  puts "Routed the H-tree's [llength $htree] nets again on $htree_layers"
 }
 
 # Repair with global-route parasitics

@@ -357,3 +357,36 @@ proc summary_figure {file key} {
   }
   return $value
 }
+
+# H-tree layers
+# The H-tree is routed on these layers alone, from the root's output to each lane's clock pin (see the global
+# routing stage). The root's input, the clk port's net, keeps the clock layers of every stage. The top's routing
+# stages read this file (FLOW_HTREE in flow/flow.mk).
+set htree_layers M6-M7
+
+# Find the H-tree's nets, from each lane's clock pin up through the buffers to the clk port's net
+proc htree_nets {} {
+  global block_cells
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $block_cells} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    for {set step 0} {$net eq "NULL" || ![llength [$net getBTerms]]} {incr step} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+      if {$input eq "NULL" || $step > 20} {
+        error "the clock pin of [$inst getName] does not reach the clk port through buffers"
+      }
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+      set net [$input getNet]
+    }
+  }
+  if {![llength $nets]} {
+    error "no lane's clock pin is on an H-tree net"
+  }
+  return $nets
+}

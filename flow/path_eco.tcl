@@ -2,6 +2,11 @@
 
 source flow/common.tcl
 
+# Read the H-tree's layers and nets where the level has one
+if {[info exists ::env(FLOW_HTREE)]} {
+  source $::env(FLOW_HTREE)
+}
+
 # The timing ECO's procedures (extraction, cell places, the incremental route), read without running its stage
 proc source_procs {file names} {
   set handle [open $file]
@@ -26,7 +31,8 @@ proc source_procs {file names} {
     }
   }
 }
-source_procs flow/eco.tcl {time_extracted cell_places reroute_changes route_touched unroute_signal_nets unroute_cell}
+source_procs flow/eco.tcl {time_extracted cell_places reroute_changes route_globally route_touched unroute_signal_nets
+  unroute_cell}
 # The router's markers of this stage, apart from the timing ECO's
 set ::eco_drc_report $out/reports/path_eco_drc.rpt
 
@@ -219,12 +225,24 @@ proc slow_port_loads {} {
 }
 
 # Size up each slow driver a step at a time on its extracted net until its pins are within the limit
+# The H-tree's buffers keep their size, since its four taps must see the same cells, and the lanes' sign-off takes
+# no larger driver than its leaves.
 proc size_slow_drivers {} {
+  set fixed {}
+  if {[info commands htree_nets] ne ""} {
+    foreach net [htree_nets] {
+      lappend fixed [[[$net getFirstOutput] getInst] getName]
+    }
+  }
   set sized {}
   for {set step 1} {$step <= 6} {incr step} {
     set cells [slow_drivers]
     set grown 0
     foreach name $cells {
+      if {$name in $fixed} {
+        puts "Driver $name of the H-tree keeps its size"
+        continue
+      }
       set master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
       set next [next_size $master]
       if {$next eq ""} {

@@ -572,19 +572,25 @@ foreach {name offset} [lrange [lsort -real -decreasing -stride 2 -index 1 $late_
 # times the minimum, and M4 and M5 the minimum at double spacing. On M6 and M7 the deck wants 72 nm beside any wire
 # wider than 33 nm, but the detailed router reads a routed wire back at the layer's 32 nm, so the ECO's reroute put
 # signal wires 64 nm from these clock wires (14 markers in top-signoff-1). Four times the minimum spacing makes the
-# router itself keep 128 nm.
+# router itself keep 128 nm. The H-tree's own rule covers only M6 and M7, the layers that it is routed on, and
+# its via stacks keep the minimum.
 source flow/ndr.tcl
-create_clock_rule htree_double {M4 1 2 M5 1 2 M6 3 4 M7 3 4}
-set wide [dict values $leaf_nets]
+create_clock_rule htree_double {M6 3 4 M7 3 4}
+create_clock_rule clock_double {M4 1 2 M5 1 2 M6 3 4 M7 3 4}
+set htree [htree_nets]
+set wide {}
 foreach net [nets_below $trunk_net {^BUF}] {
-  if {[drives_only_buffers $net] && $net ni $wide} {
+  if {[drives_only_buffers $net] && $net ni $htree} {
     lappend wide $net
   }
 }
-foreach net $wide {
+foreach net $htree {
   assign_ndr -ndr htree_double -net [$net getName]
 }
-puts "Gave [llength $wide] clock nets double width and spacing"
+foreach net $wide {
+  assign_ndr -ndr clock_double -net [$net getName]
+}
+puts "Gave the H-tree's [llength $htree] nets and [llength $wide] other clock nets double width and spacing"
 
 # Report the taps, the top's registers and the ring clock
 lassign [tree_arrivals] taps registers bank_figures
