@@ -43,9 +43,16 @@ The stitched chains are 1,309, 1,310, 1,310, 1,310 and 53 flip-flops
 long, with six synchronizer first stages left out. The top was built on
 this lane's views.
 
-The global routing stage ran once more later in the same folder, with
-the H-tree changes of the working tree to ``flow/grt.tcl``, and wrote the
-same database byte for byte, so the detailed route's stamp still matched.
+The global routing stage ran twice more in the same folder, because
+``flow/grt.tcl`` changed for the top's H-tree (commit c804ddd), a change
+that the lane does not take. The first of these runs wrote the same
+database byte for byte. The second, on the committed script with the
+machine loaded about twice over, wrote a database that differs from the
+first, with the same summary figures (0 overflow, setup +0.0 ps at SS,
+hold +29.4 ps at SS). Its detailed route was stopped, and the lane's later
+stages, its views and its sign-off are those of the first build. The
+lane's stamps from global routing on are therefore stale, and ``make``
+will run those stages again.
 
 Sign-off (lane-signoff-13, lane-signoff-14)
 -------------------------------------------
@@ -59,12 +66,15 @@ The eight new endpoints are the crossing's held register and the
 acknowledge synchronizer, which the crossing constraints bound. A run of
 its own with ``--record`` wrote the new figures into ``runs/signoff.csv``,
 and lane-signoff-14 then ran with ``--release`` on the bench of commit
-a3f203c::
+a3f203c, whose bench still had the clk-stopped cases as a thirteenth run::
 
   PASS  record       24 of 24 items passed, 0 s
   SIGNOFF PASS mkv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures are those of lane-signoff-13.
+Its figures are those of lane-signoff-13. The sign-off command allows
+twelve bench runs, which the lane's design check did not hold against it
+but the top's did, so commit 37f3350 makes those cases phases of the ring
+run.
 
 =========================  ===============  ===============
 Figure                     lane-signoff-12  lane-signoff-13

@@ -26,7 +26,7 @@ OWN_CHECKS := check-fourstate check-slvt-share check-hold-buffers check-utilizat
   check-scan-in-func
 
 .PHONY: own-checks own-checks-negative $(OWN_CHECKS) check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative
-.PHONY: check-order-path-negative check-scan-in-func-negative check-flat-clocks-negative placed-netlists
+.PHONY: check-order-path-negative check-scan-in-func-negative check-flat-clocks-negative check-htree-layers-negative placed-netlists
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -158,7 +158,7 @@ NEGATIVE_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py mkv_lane --netlist $(CASES
   --chains $(CASES_OUT)/scan_chains_unstitched.txt --out $(CASES_OUT)/scan_shift_unstitched --flow-home $(FLOW_HOME)
 
 own-checks-negative: placed-netlists check-ir-budget-negative check-lane-master-negative check-flat-parasitics-negative \
-  check-order-path-negative check-scan-in-func-negative check-flat-clocks-negative
+  check-order-path-negative check-scan-in-func-negative check-flat-clocks-negative check-htree-layers-negative
 	@mkdir -p $(CASES_OUT)
 	$(PYTHON) tests/cases/fourstate_no_reset.py --files $(RTL_FILE_LIST) --out $(CASES_OUT)/fourstate_no_reset
 	$(call expect_miss,fourstate,$(PYTHON) scripts/fourstate.py --files $(CASES_OUT)/fourstate_no_reset/files.txt --out $(CASES_OUT)/fourstate)
@@ -189,6 +189,12 @@ placed-netlists: lane-place top-place
 # alone do, which must leave the registers behind the gates without a clock
 check-flat-clocks-negative: placed-netlists
 	$(call expect_figure_miss,flat_clocks,$(NEGATIVE_FLAT_CLOCKS),clock pins without an arrival)
+
+# Read the H-tree's layers on a copy of the final top with 10 um of its trunk dropped to M5
+check-htree-layers-negative: top-final
+	@mkdir -p $(CASES_OUT)
+	CASE_SOURCE=$(TOP_FINAL) CASE_DB=$(CASES_OUT)/htree_on_m5.odb $(OR_CHECK) tests/cases/htree_on_m5.tcl
+	$(call expect_miss,htree_layers,CHECK_DB=$(CASES_OUT)/htree_on_m5.odb $(OR_CHECK) scripts/clock_tree.tcl)
 
 # Test the IR budget on hand-written reports, with one rail over the sum, a control within it, and a rail and a report missing
 IR_CASES := tests/cases/ir_budget

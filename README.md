@@ -15,31 +15,28 @@ hardened lane partitions and a top, with 20 SRAM macros.
 ## Status
 
 Release 1.0 takes its figures from commit 3c063e7, and `doc/release.rst`
-gives its notes. It is not signed off. The lane gives SIGNOFF PASS, and
-the top passes every check but one: clock slew at TT is 64 ps against 60
-ps on 19 of its 14,401 flip-flop clock pins, behind three gated clock
-leaves whose buffers stood 35 to 38 um from their sinks
-(`runs/top-eco-3.rst`).
+gives its notes. It is not signed off: the lane gives SIGNOFF PASS, and
+the top failed clock slew at TT (64 ps against 60 ps on 19 of its 14,401
+flip-flop clock pins, `runs/top-eco-3.rst`).
 
-Work toward release 1.1 has moved that fix into the top's clock stage.
-Each leaf of the `clk` trees now has at most 16 sinks within 25 um and a
-BUFx12 fixed at their centre, and a check of the clock-pin slew at TT
-stops the flow before detailed routing. On the rebuilt top's clock stage
-the worst flip-flop clock pin is estimated at 37.0 ps at TT, and at 46.0
-ps after global routing, 27.3 ps on the `clk` trees (top-grt-28, commits
-8cdd677 and 9667c2a). Routed clean and extracted by the flow, it reads
-44.3 ps, 26.2 ps on the `clk` trees (top-route-12, commit 9667c2a). The
-sign-off command's clocks check alone, on that routed database, gives
-44.273 ps and no pin over 60 ps, but finds 38 result port registers
-arriving up to 52.1 ps after the port registers' mean at SS, against 44.4
-ps, a miss that release 1.0 did not have. The records are in
-`runs/top-grt-28.rst`. The lane was rebuilt from an empty folder and
-signed off again with `--release` (lane-signoff-12, SIGNOFF PASS). The
-top has not yet been through its ECOs and signed off with the new tree,
-so the table below still gives release 1.0's figures.
+Since then the lane's configuration crossing is closed by an
+acknowledge (commit 54d54e1), because the open-loop crossing lost
+transfers while `clk` was stopped: after a reset the lanes started no
+check, and of two updates made in one stop neither arrived. The lane was
+rebuilt with it and gives SIGNOFF PASS with 29 checks under `--release`
+(lane-signoff-14, commit a3f203c, `runs/lane-route-15.rst`). The top's
+clock leaves are cut at their sinks (top-grt-28), and its H-tree is routed
+on M6 and M7 alone (commit c804ddd). The top was rebuilt on the new lane
+through global routing (top-grt-29, `runs/top-grt-29.rst`). It has not
+been through its ECOs, its final stage or the sign-off command in this
+build, so the table gives the new lane's figures where it names
+lane-signoff-14 and release 1.0's elsewhere. The sign-off command's clocks
+check on the routed top of top-route-12 passed clock slew and failed port
+skew at SS and TT on result port 0's registers, which `signoff/pending`
+lists with their cause.
 
-`make signoff` now runs the sign-off command with `--release`, so the
-target fails unless every level gives SIGNOFF PASS.
+`make signoff` runs the sign-off command with `--release`, so the target
+fails unless every level gives SIGNOFF PASS.
 
 The RTL changes after the freeze are listed in the specification,
 section RTL freeze. The table gives each target against the
@@ -48,12 +45,12 @@ measured figure, with the run and the commit that made it;
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-10, bench (6d92299) |
-| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-10, bench (6d92299) |
-| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-10, bench (6d92299) |
-| Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-10, bench (6d92299) |
-| Setup at SS, 1.125 GHz | no negative slack | lane +1.0 ps; top +1.6 ps; flat +1.05 ps, +17.6 ps across the lanes | top-closing-1 (3c063e7, layouts of lane-route-13 and top-eco-3); lane and top sign-off and own check |
-| Hold at SS and FF | no negative slack | lane +8.4 ps at FF; top +3.6 ps at FF; flat +21.6 ps at SS, +4.2 ps at FF, +15.1 ps across the lanes | top-closing-1 (3c063e7) |
+| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-14, bench (a3f203c) |
+| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-14, bench (a3f203c) |
+| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-14, bench (a3f203c) |
+| Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-14, bench (a3f203c) |
+| Setup at SS, 1.125 GHz | no negative slack | lane +0.3 ps; top +1.6 ps; flat +1.05 ps, +17.6 ps across the lanes | lane-signoff-14 (a3f203c); top and flat top-closing-1 (3c063e7, layouts of lane-route-13 and top-eco-3) |
+| Hold at SS and FF | no negative slack | lane +9.3 ps at FF; top +3.6 ps at FF; flat +21.6 ps at SS, +4.2 ps at FF, +15.1 ps across the lanes | lane-signoff-14 (a3f203c); top and flat top-closing-1 (3c063e7) |
 | Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup met, shift hold +7.5 ps; top: ring_clk met, shift hold +3.6 ps at FF; flat shift hold +17.4 ps at SS, +5.1 ps at FF | lane-signoff-7 (f5aad78); top-closing-1 (3c063e7) |
 | Lane utilization | at least 56% | 62.10% of the core less its macros | own check on lane-route-13, top-closing-1 (3c063e7) |
 | Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top 67,956 um2 | top-closing-1 (3c063e7, goals pass) |
@@ -68,10 +65,10 @@ measured figure, with the run and the commit that made it;
 | Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 0.91% on VDD and 1.09% on VSS (passes); sum 1.415% and 1.589% (own check passes); map in `runs/mkv_top-ir.png` (top-signoff-3's layout) | top-closing-1 (3c063e7) |
 | Lane size | about 22,000 cells | 22,346 logic cells at `REFILL_SLOTS` 7 | lane synthesis of commit 442382b |
 | Top size | about 16,000 cells of its own | 45,730 cells synthesized | top-closing-1 (3c063e7); 41,915 without buffers and ties at the synthesis of commit e60effa |
-| Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` on commit 9791b2f; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, commit 6bcb31b) |
+| Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` in a fresh clone of commit c804ddd; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, same run) |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-7 (f5aad78); signoff `--only coverage` on commit e60effa's files |
 | Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top with its lanes: 31 chains, 0 wrong, 0 unknown | own check, top-closing-1 (3c063e7) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 29 checks passed, open on clocks (TT clock slew) | top-closing-1 (3c063e7), lock compared |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 29 checks passed, open on clocks (TT clock slew), not run on the rebuilt top | lane-signoff-14 (a3f203c), top-closing-1 (3c063e7), lock compared |
 
 The clock-tree and flat figures come from the final netlists and
 extracted parasitics of both levels, timed flat. The top is well over the
@@ -115,7 +112,10 @@ make test
 ```
 
 It runs what CI runs: `signoff run --only lock,design,bench,mutants,coverage`
-on both levels, the lane through global placement with its floorplan checks, and
-`signoff run --early` on the placed lane and the synthesized top.
+on both levels, the proofs behind the lane's surviving mutants, the lane
+through scan stitching and the top's floorplan stage on an abstract of the
+placed lane, with their floorplan and scan checks and the checks' negative
+cases, and `signoff run --early` on the placed lane and the synthesized
+top.
 `make model` runs the protocol models, `make bench` the bench alone, and
 `make signoff` rebuilds every level and runs the whole sign-off.
