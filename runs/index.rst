@@ -108,6 +108,9 @@ top-route-12       9667c2a   mkv_top   route      -46.4      n/a          -8.3  
 lane-route-15      54d54e1   mkv_lane  GDS        +0.5       0            +9.4       0         0      4,148           n/a
 lane-signoff-13    2d5db70   mkv_lane  sign-off   +0.3       0            +9.3       0         0      4,148           n/a
 lane-signoff-14    a3f203c   mkv_lane  sign-off   +0.3       0            +9.3       0         0      4,148           n/a
+top-grt-29         c804ddd   mkv_top   clock      -8.4       -8.4         +9.9       n/a       n/a    9,534.0         50.1%
+top-grt-29         c804ddd   mkv_top   grt        -49.6      -49.6        +9.4       0         n/a    9,616.5         50.5%
+top-route-13       c804ddd*  mkv_top   route      n/a        n/a          n/a        0         0      n/a             n/a
 =================  ========  ========  =========  =========  ===========  =========  ========  =====  ==============  ============
 
 The lane's utilization counts standard cells and taps over the lane core
@@ -171,3 +174,4 @@ Records
 * ``top-eco-3.rst``: the path ECO stage after the timing ECO, which removes the chains of wire buffers behind the request port buffers (top-eco-1 to -3), the top's sign-off on its layout (top-signoff-4, top-record-4) and the closing ``make signoff`` (top-closing-1)
 * ``top-grt-28.rst``: the top's clock leaves placed at their sinks' centres and the TT clock-slew check (top-grt-28) and its route (top-route-12), three trials of hold margin at global routing, and the lane rebuilt on a new machine and signed off with ``--release`` (lane-route-14, lane-signoff-12)
 * ``lane-route-15.rst``: the lane with the configuration crossing closed by an acknowledge (lane-route-15), its record figures renewed and SIGNOFF PASS with ``--release`` (lane-signoff-13 and -14)
+* ``top-grt-29.rst``: the H-tree routed on M6 and M7 alone, the top rebuilt on lane-route-15 through global routing (top-grt-29) and its detailed route (top-route-13), with the clock-tree check's layer report on it
