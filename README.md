@@ -27,9 +27,11 @@ rebuilt with it and gives SIGNOFF PASS with 29 checks under `--release`
 (lane-signoff-14, commit a3f203c, `runs/lane-route-15.rst`). The top's
 clock leaves are cut at their sinks (top-grt-28), and its H-tree is routed
 on M6 and M7 alone (commit c804ddd). The top was rebuilt on the new lane
-through global routing (top-grt-29, `runs/top-grt-29.rst`). It has not
-been through its ECOs, its final stage or the sign-off command in this
-build, so the table gives the new lane's figures where it names
+and routed clean (top-grt-29 and top-route-13, `runs/top-grt-29.rst`).
+Global routing ends at -49.6 ps at SS on one output, and the clock-tree
+check's layer part fails on 15.9 um of access wire off M6 and M7 on four
+of the H-tree's 22 nets. The top has not been through its ECOs, its final
+stage or the sign-off command in this build, so the table gives the new lane's figures where it names
 lane-signoff-14 and release 1.0's elsewhere. The sign-off command's clocks
 check on the routed top of top-route-12 passed clock slew and failed port
 skew at SS and TT on result port 0's registers, which `signoff/pending`
@@ -60,6 +62,7 @@ measured figure, with the run and the commit that made it;
 | Clock insertion | at most 595 ps at SS and FF | flat 540.8 ps at SS, 331.3 ps at FF | own check, top-closing-1 (3c063e7) |
 | Flat skew | at most 100 ps | 84.5 ps at SS, 50.7 ps at FF | own check, top-closing-1 (3c063e7) |
 | Spread of the four taps | at most 15 ps | 6.1 ps at SS, 5.4 ps at FF | own check, top-closing-1 (3c063e7) |
+| H-tree layers | M6 and M7 (requirement 4) | bar 222.6 um on M6, trunk 104.6 um on M7 and 57.4 um on M6; 15.9 um of access wire off M6 and M7 on 4 of 22 nets (check fails) | clock-tree check's layer part on top-route-13 (c804ddd) |
 | Clock slew | at most 60 ps at TT | lane 17.8 ps; top 64 ps on 19 of 14,401 pins (open, `signoff/pending`); flat worst 67.8 ps at SS, 63.8 ps at FF | top-closing-1 (3c063e7), sign-off and own check |
 | Hold buffers | under 10% of cell area | lane 1.74%; top 2.77% | own check, top-closing-1 (3c063e7) |
 | Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 0.91% on VDD and 1.09% on VSS (passes); sum 1.415% and 1.589% (own check passes); map in `runs/mkv_top-ir.png` (top-signoff-3's layout) | top-closing-1 (3c063e7) |
