@@ -232,7 +232,7 @@ proc reroute_changes {cells marker_file} {
 # Route globally the nets without wires, but the H-tree's
 # A global route gives an H-tree net that has lost its wires the layers of the other clock nets. Each such net is
 # marked special for the route, which the global router leaves out, so it keeps the guides of the global routing
-# stage on the H-tree's layers, and the detailed router routes it there again.
+# stage on the H-tree's layers, and the detailed router then routes it there on its own (see route_htree_alone).
 proc route_globally {} {
   set kept {}
   if {[info commands htree_nets] ne ""} {
@@ -254,6 +254,7 @@ proc route_globally {} {
   }
   if {[llength $kept]} {
     puts "Left [llength $kept] H-tree nets to their guides on the H-tree's layers"
+    route_htree_alone [file rootname $::eco_drc_report]_htree.rpt 24
   }
 }
 

@@ -145,7 +145,7 @@ top-grt: top-clock
 	$(call clock_slew_check,5_1_grt.odb,global_routing,1)
 
 top-route: top-grt
-	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,$(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,flow/htree.tcl $(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 
 top-eco: top-route
 	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/htree.tcl flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)

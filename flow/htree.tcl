@@ -359,12 +359,13 @@ proc summary_figure {file key} {
 }
 
 # H-tree layers
-# The H-tree is routed on these layers alone, from the root's output to each lane's clock pin (see the global
-# routing stage). The root's input, the clk port's net, keeps the clock layers of every stage. The top's routing
-# stages read this file (FLOW_HTREE in flow/flow.mk).
+# The H-tree is routed on these layers alone, from the root's output to each lane's tap, the leaf buffer beside
+# its clock pin (see the global routing stage). The root's input, the clk port's net, and each leaf's own net to
+# its lane's pin keep the clock layers of every stage. The top's routing stages read this file (FLOW_HTREE in
+# flow/flow.mk).
 set htree_layers M6-M7
 
-# Find the H-tree's nets, from each lane's clock pin up through the buffers to the clk port's net
+# Find the H-tree's nets, from each lane's tap up through the buffers to the clk port's net
 proc htree_nets {} {
   global block_cells
   set nets {}
@@ -379,14 +380,58 @@ proc htree_nets {} {
       if {$input eq "NULL" || $step > 20} {
         error "the clock pin of [$inst getName] does not reach the clk port through buffers"
       }
-      if {$net ni $nets} {
+      if {$step && $net ni $nets} {
         lappend nets $net
       }
       set net [$input getNet]
+    }
+    if {$step < 2} {
+      error "the clock pin of [$inst getName] has no H-tree between its tap and the clk port"
     }
   }
   if {![llength $nets]} {
     error "no lane's clock pin is on an H-tree net"
   }
   return $nets
+}
+
+# Route the H-tree's nets in a detailed route of their own, and give the count of violations left
+# In a route of every net the detailed router leaves its guides wherever that pays. In the top's first route on
+# the H-tree's guides it dropped the trunk to M2 to M5 for 7.8 um, 16 to 34 um south of the centre buffer, and
+# the bar for 4.8 um, about 45 um west of it (top-route-13). On their own, the H-tree's nets keep to its layers.
+# The router takes every net that has guides and no wires, so the guides of the other such nets are held aside
+# meanwhile.
+proc route_htree_alone {report passes} {
+  set htree [htree_nets]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {$net in $htree || [$net getWire] ne "NULL" || ![llength [$net getGuides]]} {
+      continue
+    }
+    dict set held $net [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      set entry [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      $box -delete
+      set entry
+    }]
+    $net clearGuides
+  }
+  detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+  set left [drt::detailed_route_num_drvs]
+
+  # Give the other nets their guides back
+  set box [odb::Rect]
+  dict for {net guides} $held {
+    foreach entry $guides {
+      lassign $entry layer via_layer x0 y0 x1 y1 congested at_term jumper
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $at_term
+      $guide setIsJumper $jumper
+    }
+  }
+  $box -delete
+  puts "Routed the H-tree's [llength $htree] nets on their own, with $left violations left"
+  return $left
 }

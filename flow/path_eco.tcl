@@ -231,7 +231,9 @@ proc size_slow_drivers {} {
   set fixed {}
   if {[info commands htree_nets] ne ""} {
     foreach net [htree_nets] {
-      lappend fixed [[[$net getFirstOutput] getInst] getName]
+      foreach iterm [$net getITerms] {
+        lappend fixed [[$iterm getInst] getName]
+      }
     }
   }
   set sized {}

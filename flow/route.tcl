@@ -1,6 +1,11 @@
 # Detailed routing
 
 source flow/common.tcl
+
+# Read the H-tree's layers and nets where the level has one
+if {[info exists ::env(FLOW_HTREE)]} {
+  source $::env(FLOW_HTREE)
+}
 read_views $corners
 read_db $out/5_1_grt.odb
 
@@ -14,6 +19,21 @@ global_connect
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # The number of passes is bounded, so that a route that does not converge still ends with its markers written.
 set route_passes 24
+
+# Route the H-tree alone ahead of the other nets, so that the full route keeps its wires
+# Global routing threads the trunk between the other nets, and in the top's route on those guides one turn left
+# no room for its wide M7 wire, where the detailed router ran 8.6 um of it on M5. The H-tree's guides are made
+# again first, on its layers with no other net routed, and the other nets keep theirs. The global router then
+# takes only the H-tree's nets for the rest of the stage, which routes no other net globally.
+if {[info commands route_htree_alone] ne ""} {
+  set_routing_layers -signal $htree_layers -clock $htree_layers
+  set_nets_to_route [lmap net [htree_nets] {$net getName}]
+  global_route -congestion_report_file $out/reports/congestion_htree.rpt
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  route_htree_alone $out/reports/htree_drc.rpt $route_passes
+}
+
+# Route every net
 # The markers are also written after every pass (route_drc.rpt-N), so that where they lie can be read while the route runs.
 detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -90,7 +90,8 @@ proc routed_layers {net levels reach} {
 
 # Report the routed layers of the H-tree
 # OpenROAD runs this part alone, on the top's routed database, started by the timer's run below. The H-tree's nets
-# are found from each lane's clock pin up through the buffers to the clk port's net, which is left out.
+# are found from each lane's tap, the buffer that drives its clock pin, up through the buffers to the clk port's
+# net. The tap's own net to the lane and the clk port's net are left out.
 if {[info commands ord::get_db] ne ""} {
   set check_name "clock_tree layers"
   set clock [setting CHECK_CLOCK clk]
@@ -107,7 +108,7 @@ if {[info commands ord::get_db] ne ""} {
   }]
   set levels [list [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
   puts [format "%s: allowance below %s: wire and vias whose every part lies within %.2f um of a pin of their net,\
-    for the via stacks and access stubs down to the buffers' M1 pins and the lanes' M5 clock pins; none above %s" \
+    for the via stacks and access stubs down to the buffers' M1 pins; none above %s" \
     $check_name [lindex $layer_names 0] $reach [lindex $layer_names end]]
 
   # Walk up from each lane's clock pin to the clk port's net
@@ -128,12 +129,14 @@ if {[info commands ord::get_db] ne ""} {
         set reached 1
         break
       }
-      dict set htree [$net getName] $net
+      if {$step} {
+        dict set htree [$net getName] $net
+      }
       set driver [$net getFirstOutput]
       set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
       set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
-    if {!$reached} {
+    if {!$reached || $step < 2} {
       puts "$check_name: an H-tree net above $lane/$clock cannot be found, no buffers lead up to the $clock port"
       incr check_misses
     }

@@ -573,14 +573,14 @@ foreach {name offset} [lrange [lsort -real -decreasing -stride 2 -index 1 $late_
 # wider than 33 nm, but the detailed router reads a routed wire back at the layer's 32 nm, so the ECO's reroute put
 # signal wires 64 nm from these clock wires (14 markers in top-signoff-1). Four times the minimum spacing makes the
 # router itself keep 128 nm. The H-tree's own rule covers only M6 and M7, the layers that it is routed on, and
-# its via stacks keep the minimum.
+# its via stacks keep the minimum. Each leaf's own net to its lane's pin takes the other rule.
 source flow/ndr.tcl
 create_clock_rule htree_double {M6 3 4 M7 3 4}
 create_clock_rule clock_double {M4 1 2 M5 1 2 M6 3 4 M7 3 4}
 set htree [htree_nets]
-set wide {}
+set wide [dict values $leaf_nets]
 foreach net [nets_below $trunk_net {^BUF}] {
-  if {[drives_only_buffers $net] && $net ni $htree} {
+  if {[drives_only_buffers $net] && $net ni $htree && $net ni $wide} {
     lappend wide $net
   }
 }
