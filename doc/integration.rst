@@ -135,9 +135,9 @@ trunk runs up the logic strip on M7 to a centre buffer
 (BUFx24_ASAP7_75t_L), and a bar runs from there along each channel on M6.
 The tap of each lane is a BUFx8_ASAP7_75t_L leaf in the channel beside the
 lane's ``clk`` pin, which is the driver that the lane's constraints put on
-that pin. The H-tree's nets, from the root to each lane's pin, are routed
-on M6 and M7 alone, apart from the via stacks down to the buffers' pins and
-the lanes' M5 clock pins. A second BUFx24_ASAP7_75t_L at the centre drives
+that pin. The H-tree's nets, from the root to each lane's tap, are routed
+on M6 and M7 alone, apart from the via stacks down to the buffers' pins.
+Each tap's own net to its lane's M5 clock pin is routed on M4 to M7. A second BUFx24_ASAP7_75t_L at the centre drives
 the top's own trees, which are padded to the lanes' latency. The H-tree's
 wires take three times the minimum width and four times the minimum
 spacing, as do the upper levels of the top's free tree, which also take

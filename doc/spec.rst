@@ -1146,14 +1146,17 @@ orientation, so each pair sees the same bar and stub. A leaf is a BUFx8
 because the lane's constraints put that cell on its clock ports and sign-off
 takes no larger driver there. The branch buffer keeps the wire of the top's
 trees off the bar, so that the four taps see the same load. The H-tree's
-nets, from the root's output to each lane's clock pin, are routed on M6 and
-M7 alone. The global routing stage routes them once more after its first
-round, with both of the router's layer ranges set to M6-M7, and stops when a
-guide of theirs lies below M6 away from a pin. Below M6 they have only the
-via stacks and access stubs to the buffers' pins and the lanes' M5 clock
-pins. The clock-tree check reads their routed wire by layer and fails on
-wire off M6 and M7 more than 1 um from a pin of the net. The other clock
-nets are routed on M4 to M7.
+nets, from the root's output to each lane's tap (its leaf buffer), are
+routed on M6 and M7 alone. The global routing stage routes them once more
+after its first round, with both of the router's layer ranges set to M6-M7,
+and stops when a guide of theirs lies below M6 away from a pin. The detailed
+routing stage routes them on their own before any other net, because in a
+route of all nets at once the router ran short pieces of the trunk and the
+bar on M2 to M5. Below M6 they have only the via stacks and access stubs to
+the buffers' pins. The clock-tree check reads their routed wire by layer
+and fails on wire off M6 and M7 more than 1 um from a pin of the net. Each
+leaf's own net to its lane's M5 pin, and the other clock nets, are routed
+on M4 to M7.
 
 The top's trees are built before the H-tree. The stage takes the lanes' and
 the banks' clock pins off ``clk`` and resizes each clock gate from ICGx1 to
@@ -1265,8 +1268,8 @@ at the pin (top-grt-28, first tree). The ``ring_clk`` tree is asynchronous
 to ``clk``, and it is neither balanced against it nor given a wire rule.
 
 Once the tree is balanced, the stage gives the rule ``htree_double`` to the
-H-tree's nets, and the rule ``clock_double`` to each other net below the
-root that feeds buffers alone. The search passes through buffers but not
+H-tree's nets, and the rule ``clock_double`` to each leaf's net to its lane
+and each other net below the root that feeds buffers alone. The search passes through buffers but not
 through clock gates, so the second rule covers the branch net, the upper
 levels of the free registers' tree and the pad chains among them, and none
 of the gated trees. Both rules take three times the minimum width and four
