@@ -134,26 +134,26 @@ top-stitch: top-place
 	$(call openroad_stage,mkv_top,$(TOP_OUT),stitch.tcl,4_1_stitch.odb,flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_place.odb $(LANE_OUT)/views/mkv_lane.lef,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-tree: top-stitch lane-views
-	$(call openroad_stage,mkv_top,$(TOP_OUT),tree.tcl,4_2_tree.odb,flow/ndr.tcl flow/htree.tcl flow/mkv_top/clock.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_1_stitch.odb $(LANE_OUT)/views/mkv_lane_FF.lib $(LANE_OUT)/reports/final_summary.txt,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),tree.tcl,4_2_tree.odb,flow/ndr.tcl flow/htree.tcl flow/boxes.tcl flow/mkv_top/clock.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_1_stitch.odb $(LANE_OUT)/views/mkv_lane_FF.lib $(LANE_OUT)/reports/final_summary.txt,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 
 top-clock: top-tree
 	$(call openroad_stage,mkv_top,$(TOP_OUT),clock.tcl,5_clock.odb,flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/4_2_tree.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views)
 	$(call clock_slew_check,5_clock.odb,placement,0)
 
 top-grt: top-clock
-	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/htree.tcl flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),grt.tcl,5_1_grt.odb,flow/htree.tcl flow/boxes.tcl flow/hold.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_clock.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	$(call clock_slew_check,5_1_grt.odb,global_routing,1)
 
 top-route: top-grt
-	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,flow/htree.tcl $(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),route.tcl,5_2_route.odb,flow/htree.tcl flow/boxes.tcl $(TOP_OUT)/5_1_grt.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 
 top-eco: top-route
-	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/htree.tcl flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),eco.tcl,5_3_eco.odb,flow/htree.tcl flow/boxes.tcl flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_2_route.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	@cat $(TOP_OUT)/reports/eco_summary.txt
 
 # The path ECO reads the timing ECO's procedures from its script
 top-path-eco: top-eco
-	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/htree.tcl flow/eco.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/htree.tcl flow/boxes.tcl flow/eco.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	@cat $(TOP_OUT)/reports/path_eco_summary.txt
 
 top-final: top-path-eco

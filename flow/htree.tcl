@@ -1,5 +1,7 @@
 # H-tree placement and balancing
 
+source [file dirname [info script]]/boxes.tcl
+
 proc by_name {a b} {
   return [string compare [$a getName] [$b getName]]
 }
@@ -395,13 +397,48 @@ proc htree_nets {} {
   return $nets
 }
 
+# Block the layers below the H-tree's round each of its pins, outside a window of margin um
+# Routed alone, the bar still dropped to a pad buffer's pin through 2.39 um of M5 (top-route-14). The blockages
+# reach um from each pin and keep every drop within its window, and the caller removes them after the route.
+proc pin_windows {nets margin reach} {
+  global htree_layers min_routing_layer
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set inner [expr {round($margin * $dbu)}]
+  set outer [expr {round($reach * $dbu)}]
+  set windows {}
+  set bands {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $inner}] [expr {[$box yMin] - $inner}] \
+        [expr {[$box xMax] + $inner}] [expr {[$box yMax] + $inner}]]
+      lappend bands [list [expr {[$box xMin] - $outer}] [expr {[$box yMin] - $outer}] \
+        [expr {[$box xMax] + $outer}] [expr {[$box yMax] + $outer}]]
+    }
+  }
+  set low [[$tech findLayer $min_routing_layer] getRoutingLevel]
+  set high [expr {[[$tech findLayer [lindex [split $htree_layers -] 0]] getRoutingLevel] - 1}]
+  set blockages {}
+  foreach band $bands {
+    foreach part [uncovered $band $windows] {
+      for {set level $low} {$level <= $high} {incr level} {
+        lappend blockages [odb::dbObstruction_create $block [$tech findRoutingLayer $level] {*}$part]
+      }
+    }
+  }
+  puts "Blocked [llength $blockages] boxes below $htree_layers round [llength $windows] pins of the H-tree"
+  return $blockages
+}
+
 # Route the H-tree's nets in a detailed route of their own, and give the count of violations left
 # In a route of every net the detailed router leaves its guides wherever that pays. In the top's first route on
 # the H-tree's guides it dropped the trunk to M2 to M5 for 7.8 um, 16 to 34 um south of the centre buffer, and
 # the bar for 4.8 um, about 45 um west of it (top-route-13). On their own, the H-tree's nets keep to its layers.
 # The router takes every net that has guides and no wires, so the guides of the other such nets are held aside
 # meanwhile.
-proc route_htree_alone {report passes} {
+proc route_htree_alone {report passes {window ""}} {
   set htree [htree_nets]
   set held {}
   foreach net [[ord::get_db_block] getNets] {
@@ -417,8 +454,12 @@ proc route_htree_alone {report passes} {
     }]
     $net clearGuides
   }
+  set blockages [expr {$window eq "" ? {} : [pin_windows $htree $window 6.0]}]
   detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
   set left [drt::detailed_route_num_drvs]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 
   # Give the other nets their guides back
   set box [odb::Rect]

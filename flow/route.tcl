@@ -7,30 +7,40 @@ if {[info exists ::env(FLOW_HTREE)]} {
   source $::env(FLOW_HTREE)
 }
 read_views $corners
-read_db $out/5_1_grt.odb
 
-# Fill every row ahead of routing
-# Fill placed after routing could break spacing to the wires, and the router sees it this way.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# Route the H-tree alone, in a session of its own, ahead of the other nets
+# Global routing threads the trunk between the other nets, and in the top's route on those guides one turn left
+# no room for its wide M7 wire, where the detailed router ran 8.6 um of it on M5. The H-tree's guides are made
+# again first, on its layers with no other net routed, and the other nets keep theirs. The global router then
+# takes only the H-tree's nets for the rest of the stage, which routes no other net globally. That route runs in a
+# session of its own, because the detailed router keeps the design that it first read for every later route of a
+# session, with the blockages round the H-tree's pins that the database has lost by then.
+if {[info commands route_htree_alone] ne "" && ![info exists ::env(FLOW_ROUTE_HTREE)]} {
+  exec env FLOW_ROUTE_HTREE=1 openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  read_db $out/5_2_htree.odb
+} else {
+  read_db $out/5_1_grt.odb
+
+  # Fill every row ahead of routing
+  # Fill placed after routing could break spacing to the wires, and the router sees it this way.
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+}
 
 # Route on the level's layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # The number of passes is bounded, so that a route that does not converge still ends with its markers written.
 set route_passes 24
 
-# Route the H-tree alone ahead of the other nets, so that the full route keeps its wires
-# Global routing threads the trunk between the other nets, and in the top's route on those guides one turn left
-# no room for its wide M7 wire, where the detailed router ran 8.6 um of it on M5. The H-tree's guides are made
-# again first, on its layers with no other net routed, and the other nets keep theirs. The global router then
-# takes only the H-tree's nets for the rest of the stage, which routes no other net globally.
-if {[info commands route_htree_alone] ne ""} {
+if {[info exists ::env(FLOW_ROUTE_HTREE)]} {
   set_routing_layers -signal $htree_layers -clock $htree_layers
   set_nets_to_route [lmap net [htree_nets] {$net getName}]
   global_route -congestion_report_file $out/reports/congestion_htree.rpt
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  route_htree_alone $out/reports/htree_drc.rpt $route_passes
+  route_htree_alone $out/reports/htree_drc.rpt $route_passes 0.75
+  write_db $out/5_2_htree.odb
+  exit
 }
 
 # Route every net
