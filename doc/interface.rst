@@ -314,8 +314,10 @@ so there the bound is 4 ``ring_clk`` edges and then 8 ``clk`` edges. While
 written reaches the ``clk`` domain within these counts once ``clk`` runs
 again. Requests accepted after that see it, and requests accepted earlier
 see the old or the new one. A status field shows its counter as it stood
-at some point in the 6 ``ring_clk`` cycles before the update, or, while
-``clk`` is stopped, in the 6 ``ring_clk`` cycles before its last edge.
+at some point in the 6 ``ring_clk`` and 4 ``clk`` cycles before the
+update. Where ``clk`` was stopped within that time, the time starts 6
+``ring_clk`` and 4 ``clk`` cycles before the last ``clk`` edge before the
+stop.
 After ``ring_rst_n`` the status fields read 0 until the first status
 transfer, which needs ``clk`` to run.
 

@@ -796,10 +796,12 @@ which is renewed, with a flip of a request toggle, whenever the request
 equals the synchronized acknowledge. The ring side captures the held value
 when its synchronized request differs from its acknowledge, and flips the
 acknowledge. While a capture is pending the status field reads the held
-register itself, which is stable then. A status field is at most about
-23 ns (6 ``ring_clk`` cycles) old when it is exchanged, or, while ``clk``
-is stopped, it shows the counter as it stood in the 6 ``ring_clk`` cycles
-before the last ``clk`` edge. The held register is renewed only at ``clk``
+register itself, which is stable then. A status field shows the counter
+as it stood at some point in the 6 ``ring_clk`` and 4 ``clk`` cycles
+before it is exchanged, about 34 ns at the functional periods, because a
+round of the handshake takes 3 ``clk`` edges besides its ``ring_clk``
+edges. Where ``clk`` was stopped within that time, the time counts back
+from the last ``clk`` edge before the stop. The held register is renewed only at ``clk``
 edges, and after ``ring_rst_n`` the ring side reads 0 until the first
 transfer.
 
