@@ -22,17 +22,17 @@ flip-flop clock pins, `runs/top-eco-3.rst`).
 Since then the lane's configuration crossing is closed by an
 acknowledge (commit 54d54e1), because the open-loop crossing lost
 transfers while `clk` was stopped: after a reset the lanes started no
-check, and of two updates made in one stop neither arrived. The lane was
-rebuilt with it and gives SIGNOFF PASS with 29 checks under `--release`
-(lane-signoff-14, commit a3f203c, `runs/lane-route-15.rst`). The top's
+check, and of two updates made in one stop neither arrived. The top's
 clock leaves are cut at their sinks (top-grt-28), and its H-tree is routed
-on M6 and M7 alone (commit c804ddd). The top was rebuilt on the new lane
-and routed clean (top-grt-29 and top-route-13, `runs/top-grt-29.rst`).
-Global routing ends at -49.6 ps at SS on one output, and the clock-tree
-check's layer part fails on 15.9 um of access wire off M6 and M7 on four
-of the H-tree's 22 nets. The top has not been through its ECOs, its final
-stage or the sign-off command in this build, so the table gives the new lane's figures where it names
-lane-signoff-14 and release 1.0's elsewhere. The sign-off command's clocks
+on M6 and M7 alone from the root to each lane's tap (commit f62c95c). The
+lane was rebuilt on that commit and gives SIGNOFF PASS with 29 checks under
+`--release` (lane-signoff-15, `runs/top-grt-30.rst`). The top was rebuilt
+on it and routed clean (top-grt-30 and top-route-14). Global routing ends
+at -63.5 ps at SS on one endpoint, and the clock-tree check's layer part
+fails on one drop of 2.39 um on M5 to a pad buffer of the bar. The top has
+not been through its ECOs, its final stage or the sign-off command in this
+build, so the table gives the new lane's figures where it names
+lane-signoff-15 and release 1.0's elsewhere. The sign-off command's clocks
 check on the routed top of top-route-12 passed clock slew and failed port
 skew at SS and TT on result port 0's registers, which `signoff/pending`
 lists with their cause.
@@ -47,12 +47,12 @@ measured figure, with the run and the commit that made it;
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-14, bench (a3f203c) |
-| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-14, bench (a3f203c) |
-| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-14, bench (a3f203c) |
-| Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-14, bench (a3f203c) |
-| Setup at SS, 1.125 GHz | no negative slack | lane +0.3 ps; top +1.6 ps; flat +1.05 ps, +17.6 ps across the lanes | lane-signoff-14 (a3f203c); top and flat top-closing-1 (3c063e7, layouts of lane-route-13 and top-eco-3) |
-| Hold at SS and FF | no negative slack | lane +9.3 ps at FF; top +3.6 ps at FF; flat +21.6 ps at SS, +4.2 ps at FF, +15.1 ps across the lanes | lane-signoff-14 (a3f203c); top and flat top-closing-1 (3c063e7) |
+| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-15, bench (f62c95c) |
+| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-15, bench (f62c95c) |
+| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-15, bench (f62c95c) |
+| Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-15, bench (f62c95c) |
+| Setup at SS, 1.125 GHz | no negative slack | lane +0.3 ps; top +1.6 ps; flat +1.05 ps, +17.6 ps across the lanes | lane-signoff-15 (f62c95c); top and flat top-closing-1 (3c063e7, layouts of lane-route-13 and top-eco-3) |
+| Hold at SS and FF | no negative slack | lane +9.3 ps at FF; top +3.6 ps at FF; flat +21.6 ps at SS, +4.2 ps at FF, +15.1 ps across the lanes | lane-signoff-15 (f62c95c); top and flat top-closing-1 (3c063e7) |
 | Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup met, shift hold +7.5 ps; top: ring_clk met, shift hold +3.6 ps at FF; flat shift hold +17.4 ps at SS, +5.1 ps at FF | lane-signoff-7 (f5aad78); top-closing-1 (3c063e7) |
 | Lane utilization | at least 56% | 62.10% of the core less its macros | own check on lane-route-13, top-closing-1 (3c063e7) |
 | Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top 67,956 um2 | top-closing-1 (3c063e7, goals pass) |
@@ -62,7 +62,7 @@ measured figure, with the run and the commit that made it;
 | Clock insertion | at most 595 ps at SS and FF | flat 540.8 ps at SS, 331.3 ps at FF | own check, top-closing-1 (3c063e7) |
 | Flat skew | at most 100 ps | 84.5 ps at SS, 50.7 ps at FF | own check, top-closing-1 (3c063e7) |
 | Spread of the four taps | at most 15 ps | 6.1 ps at SS, 5.4 ps at FF | own check, top-closing-1 (3c063e7) |
-| H-tree layers | M6 and M7 (requirement 4) | bar 222.6 um on M6, trunk 104.6 um on M7 and 57.4 um on M6; 15.9 um of access wire off M6 and M7 on 4 of 22 nets (check fails) | clock-tree check's layer part on top-route-13 (c804ddd) |
+| H-tree layers | M6 and M7 (requirement 4) | bar 223.2 um on M6 and 7.0 um on M7, trunk 108.3 um on M7 and 0.8 um on M6; 2.44 um off M6 and M7 on 1 of 18 nets, a drop on M5 (check fails) | clock-tree check's layer part on top-route-14 (f62c95c) |
 | Clock slew | at most 60 ps at TT | lane 17.8 ps; top 64 ps on 19 of 14,401 pins (open, `signoff/pending`); flat worst 67.8 ps at SS, 63.8 ps at FF | top-closing-1 (3c063e7), sign-off and own check |
 | Hold buffers | under 10% of cell area | lane 1.74%; top 2.77% | own check, top-closing-1 (3c063e7) |
 | Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 0.91% on VDD and 1.09% on VSS (passes); sum 1.415% and 1.589% (own check passes); map in `runs/mkv_top-ir.png` (top-signoff-3's layout) | top-closing-1 (3c063e7) |
@@ -71,7 +71,7 @@ measured figure, with the run and the commit that made it;
 | Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` in a fresh clone of commit c804ddd; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, same run) |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-7 (f5aad78); signoff `--only coverage` on commit e60effa's files |
 | Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top with its lanes: 31 chains, 0 wrong, 0 unknown | own check, top-closing-1 (3c063e7) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 29 checks passed, open on clocks (TT clock slew), not run on the rebuilt top | lane-signoff-14 (a3f203c), top-closing-1 (3c063e7), lock compared |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 29 checks passed, open on clocks (TT clock slew), not run on the rebuilt top | lane-signoff-15 (f62c95c), top-closing-1 (3c063e7), lock compared |
 
 The clock-tree and flat figures come from the final netlists and
 extracted parasitics of both levels, timed flat. The top is well over the
