@@ -1154,8 +1154,10 @@ after its first round, with both of the router's layer ranges set to M6-M7,
 and stops when a guide of theirs lies below M6 away from a pin. The detailed
 routing stage routes them on their own before any other net, because in a
 route of all nets at once the router ran short pieces of the trunk and the
-bar on M2 to M5. Below M6 they have only the via stacks and access stubs to
-the buffers' pins. The clock-tree check reads their routed wire by layer
+bar on M2 to M5. That route runs in a session of its own, with M2 to M5
+blocked round each of the H-tree's pins outside a window of 0.75 um, so
+that below M6 they have only the via stacks and access stubs to the
+buffers' pins. The clock-tree check reads their routed wire by layer
 and fails on wire off M6 and M7 more than 1 um from a pin of the net. Each
 leaf's own net to its lane's M5 pin, and the other clock nets, are routed
 on M4 to M7.
