@@ -26,13 +26,16 @@ check, and of two updates made in one stop neither arrived. The top's
 clock leaves are cut at their sinks (top-grt-28), and its H-tree is routed
 on M6 and M7 alone from the root to each lane's tap (commit f62c95c). The
 lane was rebuilt on that commit and gives SIGNOFF PASS with 29 checks under
-`--release` (lane-signoff-15, `runs/top-grt-30.rst`). The top was rebuilt
-on it and routed clean (top-grt-30 and top-route-14). Global routing ends
-at -63.5 ps at SS on one endpoint, and the clock-tree check's layer part
-fails on one drop of 2.39 um on M5 to a pad buffer of the bar. The top has
-not been through its ECOs, its final stage or the sign-off command in this
-build, so the table gives the new lane's figures where it names
-lane-signoff-15 and release 1.0's elsewhere. The sign-off command's clocks
+`--release` (lane-signoff-15, `runs/top-grt-30.rst`, and lane-signoff-16
+on commit 558d071). The detailed routing stage routes the H-tree alone
+with the layers below M6 blocked round its pins (commit d193960). The top
+was rebuilt on it and routed clean (top-grt-31 and top-route-15,
+`runs/top-grt-31.rst`), and the clock-tree check's layer part passes on
+the routed top with no wire off M6 and M7. Global routing ends at -63.5 ps
+at SS on one endpoint. The top has not been through its ECOs, its final
+stage or the sign-off command in this build, so the table gives the new
+lane's figures where it names lane-signoff-15 and release 1.0's
+elsewhere. The sign-off command's clocks
 check on the routed top of top-route-12 passed clock slew and failed port
 skew at SS and TT on result port 0's registers, which `signoff/pending`
 lists with their cause.
@@ -62,7 +65,7 @@ measured figure, with the run and the commit that made it;
 | Clock insertion | at most 595 ps at SS and FF | flat 540.8 ps at SS, 331.3 ps at FF | own check, top-closing-1 (3c063e7) |
 | Flat skew | at most 100 ps | 84.5 ps at SS, 50.7 ps at FF | own check, top-closing-1 (3c063e7) |
 | Spread of the four taps | at most 15 ps | 6.1 ps at SS, 5.4 ps at FF | own check, top-closing-1 (3c063e7) |
-| H-tree layers | M6 and M7 (requirement 4) | bar 223.2 um on M6 and 7.0 um on M7, trunk 108.3 um on M7 and 0.8 um on M6; 2.44 um off M6 and M7 on 1 of 18 nets, a drop on M5 (check fails) | clock-tree check's layer part on top-route-14 (f62c95c) |
+| H-tree layers | M6 and M7 (requirement 4) | bar 223.6 um on M6 and 9.2 um on M7, trunk 108.3 um on M7 and 0.8 um on M6; 0.00 um off M6 and M7 on 18 nets (check passes) | clock-tree check's layer part on top-route-15 (558d071) |
 | Clock slew | at most 60 ps at TT | lane 17.8 ps; top 64 ps on 19 of 14,401 pins (open, `signoff/pending`); flat worst 67.8 ps at SS, 63.8 ps at FF | top-closing-1 (3c063e7), sign-off and own check |
 | Hold buffers | under 10% of cell area | lane 1.74%; top 2.77% | own check, top-closing-1 (3c063e7) |
 | Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 0.91% on VDD and 1.09% on VSS (passes); sum 1.415% and 1.589% (own check passes); map in `runs/mkv_top-ir.png` (top-signoff-3's layout) | top-closing-1 (3c063e7) |
