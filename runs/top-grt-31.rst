@@ -79,7 +79,18 @@ On the timing ECO's extraction the routed top reads -81.0 ps of setup at
 SS and -17.0 ps of hold at FF, as top-route-14 did. The ECO then took the
 course of top-route-14 (255 SLVT swaps, four hold rounds of 1,634 delay
 cells to +3.4 ps at FF, 1,949 cells changed and a full reroute of 56,680
-nets).
+nets). The route after it ended at 12 violations after its fourth pass and
+went on into its later passes. On the ECO's extraction after that route::
+
+  eco SS setup: WNS -87.6 ps, TNS -847.0 ps
+  eco SS hold: WNS -4.8 ps, TNS -4.8 ps
+  eco FF setup: WNS 104.6 ps, TNS 0.0 ps
+  eco FF hold: WNS -28.3 ps, TNS -276.8 ps
+  Slew round 1: 10 pins over the limit on the rerouted wires
+
+The full reroute took back much of what the hold rounds had gained at FF
+(+3.4 ps before the reroute, -28.3 ps after). The stage went on to its slew
+rounds, and had not ended when this record was written.
 
 Not run on this build when this record was written: the end of the timing
 ECO, the path ECO, the final stage and GDS, flat timing, the project's own
