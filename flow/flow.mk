@@ -153,7 +153,7 @@ top-eco: top-route
 
 # The path ECO reads the timing ECO's procedures from its script
 top-path-eco: top-eco
-	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/htree.tcl flow/boxes.tcl flow/eco.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
+	$(call openroad_stage,mkv_top,$(TOP_OUT),path_eco.tcl,5_4_path_eco.odb,flow/htree.tcl flow/boxes.tcl flow/eco.tcl flow/hold.tcl flow/extract.tcl flow/sdc/mkv_top.func.sdc $(SIGNOFF_SDC) $(TOP_OUT)/5_3_eco.odb $(LANE_OUT)/views/mkv_lane_FF.lib,FLOW_BLOCK_DIR=$(LANE_OUT)/views FLOW_HTREE=flow/htree.tcl)
 	@cat $(TOP_OUT)/reports/path_eco_summary.txt
 
 top-final: top-path-eco

@@ -296,6 +296,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
+
+# Repair hold on the extracted wires, and route only the new cells' nets
+# The timing ECO repairs hold before its route, with each new net's wire counted as ideal, and routes every signal
+# net again once it has changed more cells than the level's reroute limit, so that the repair was timed on wires that
+# are gone: on top-route-15 that route took hold at FF from +3.4 ps to -28.3 ps. Here a delay cell goes in front of a
+# pin of each path within the hold margin at the fast corner on this stage's extraction, and only the new cells' nets
+# are routed again. The route falls back to every signal net only where the incremental one fails, as in the ECO.
+source flow/hold.tcl
+set fast_scene [sta::find_scene [string tolower $fast_corner]]
+dict set figures hold_rounds 0
+dict set figures hold_delay_cells 0
+set saved_limit [expr {[info exists ::eco_reroute_limit] ? $::eco_reroute_limit : ""}]
+if {$saved_limit ne ""} {
+  set ::eco_reroute_limit 1000000000
+}
+while {!$violations && [dict get $figures hold_rounds] < 2 && \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]] < 0} {
+  dict incr figures hold_rounds
+  set cells [cell_places]
+  set inserted [insert_hold_cells $hold_margin 2 400 path_eco_hold_[dict get $figures hold_rounds]]
+  puts "Hold round [dict get $figures hold_rounds]: $inserted delay cells on the extracted wires"
+  if {!$inserted} {
+    break
+  }
+  dict incr figures hold_delay_cells $inserted
+  lassign [reroute_changes $cells ""] changed rerouted marked violations
+  dict incr figures moved_or_new_cells $changed
+  dict incr figures rerouted_nets $rerouted
+  dict set figures router_violations $violations
+  write_stage 5_4_path_eco.odb
+  set written 1
+  set after [time_extracted path_eco $out/5_4_path_eco.odb]
+}
+if {$saved_limit ne ""} {
+  set ::eco_reroute_limit $saved_limit
+}
+
 if {!$written} {
   write_stage 5_4_path_eco.odb
 }
