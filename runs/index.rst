@@ -177,3 +177,4 @@ Records
 * ``top-grt-29.rst``: the H-tree routed on M6 and M7 alone, the top rebuilt on lane-route-15 through global routing (top-grt-29) and its detailed route (top-route-13), with the clock-tree check's layer report on it
 * ``top-grt-30.rst``: the H-tree ending at each lane's tap, the lane rebuilt and signed off with ``--release`` (lane-route-16, lane-signoff-15), the top through global routing (top-grt-30) and detailed routing (top-route-14), with one drop of 2.39 um on M5 left in the clock-tree check's layer part
 * ``top-grt-31.rst``: the H-tree routed alone with the layers below M6 blocked round its pins, and the clock-tree check's layer part passing on the routed top (top-route-15), with the lane rebuilt and signed off again (lane-route-17, lane-signoff-16)
+* ``top-grt-32.rst``: the path ECO's hold repair on its own extraction, tried on the lane's routed database, the lane rebuilt and signed off with ``--release`` (lane-route-18, lane-signoff-17), and the top rebuilt through its timing ECO (top-grt-32, top-route-16)

@@ -14,34 +14,17 @@ hardened lane partitions and a top, with 20 SRAM macros.
 
 ## Status
 
-Release 1.0 takes its figures from commit 3c063e7, and `doc/release.rst`
-gives its notes. It is not signed off: the lane gives SIGNOFF PASS, and
-the top failed clock slew at TT (64 ps against 60 ps on 19 of its 14,401
-flip-flop clock pins, `runs/top-eco-3.rst`).
-
-Since then the lane's configuration crossing is closed by an
-acknowledge (commit 54d54e1), because the open-loop crossing lost
-transfers while `clk` was stopped: after a reset the lanes started no
-check, and of two updates made in one stop neither arrived. The top's
-clock leaves are cut at their sinks (top-grt-28), and its H-tree is routed
-on M6 and M7 alone from the root to each lane's tap (commit f62c95c). The
-lane was rebuilt on that commit and gives SIGNOFF PASS with 29 checks under
-`--release` (lane-signoff-15, `runs/top-grt-30.rst`, and lane-signoff-16
-on commit 558d071). The detailed routing stage routes the H-tree alone
-with the layers below M6 blocked round its pins (commit d193960). The top
-was rebuilt on it and routed clean (top-grt-31 and top-route-15,
-`runs/top-grt-31.rst`), and the clock-tree check's layer part passes on
-the routed top with no wire off M6 and M7. Global routing ends at -63.5 ps
-at SS on one endpoint. The top has not been through its ECOs, its final
-stage or the sign-off command in this build, so the table gives the new
-lane's figures where it names lane-signoff-15 and release 1.0's
-elsewhere. The sign-off command's clocks
-check on the routed top of top-route-12 passed clock slew and failed port
-skew at SS and TT on result port 0's registers, which `signoff/pending`
-lists with their cause.
+The block is not signed off. The lane gives SIGNOFF PASS with 29 checks
+under `--release` (lane-signoff-17, commit c568dd3). The top, rebuilt on
+that lane, routes clean with its H-tree on M6 and M7 from the root to
+each lane's tap (top-route-16, `runs/top-grt-32.rst`), but its final
+layout has not been through the sign-off command, flat timing or the
+project's checks of the top, so no top or flat figure in the table below
+comes from the present layout. `signoff/pending` lists what stays open.
 
 `make signoff` runs the sign-off command with `--release`, so the target
-fails unless every level gives SIGNOFF PASS.
+fails unless every level gives SIGNOFF PASS. Release 1.0 (commit
+3c063e7) and its figures are described in `doc/release.rst`.
 
 The RTL changes after the freeze are listed in the specification,
 section RTL freeze. The table gives each target against the
@@ -50,31 +33,31 @@ measured figure, with the run and the commit that made it;
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-15, bench (f62c95c) |
-| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-15, bench (f62c95c) |
-| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-15, bench (f62c95c) |
-| Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-15, bench (f62c95c) |
-| Setup at SS, 1.125 GHz | no negative slack | lane +0.3 ps; top +1.6 ps; flat +1.05 ps, +17.6 ps across the lanes | lane-signoff-15 (f62c95c); top and flat top-closing-1 (3c063e7, layouts of lane-route-13 and top-eco-3) |
-| Hold at SS and FF | no negative slack | lane +9.3 ps at FF; top +3.6 ps at FF; flat +21.6 ps at SS, +4.2 ps at FF, +15.1 ps across the lanes | lane-signoff-15 (f62c95c); top and flat top-closing-1 (3c063e7) |
-| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: ring_clk met, shift setup met, shift hold +7.5 ps; top: ring_clk met, shift hold +3.6 ps at FF; flat shift hold +17.4 ps at SS, +5.1 ps at FF | lane-signoff-7 (f5aad78); top-closing-1 (3c063e7) |
-| Lane utilization | at least 56% | 62.10% of the core less its macros | own check on lane-route-13, top-closing-1 (3c063e7) |
-| Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top 67,956 um2 | top-closing-1 (3c063e7, goals pass) |
-| Channels between lanes | at most 10 um | 9.72 um | own check, top-closing-1 (3c063e7) |
-| Outline aspect | about 1.4:1 (own check 1.35 to 1.45) | 1.41:1 | own check, top-closing-1 (3c063e7) |
-| SLVT share of cells | at most 28% | lane 15.39%; top 4.36% | own check, top-closing-1 (3c063e7) |
-| Clock insertion | at most 595 ps at SS and FF | flat 540.8 ps at SS, 331.3 ps at FF | own check, top-closing-1 (3c063e7) |
-| Flat skew | at most 100 ps | 84.5 ps at SS, 50.7 ps at FF | own check, top-closing-1 (3c063e7) |
-| Spread of the four taps | at most 15 ps | 6.1 ps at SS, 5.4 ps at FF | own check, top-closing-1 (3c063e7) |
-| H-tree layers | M6 and M7 (requirement 4) | bar 223.6 um on M6 and 9.2 um on M7, trunk 108.3 um on M7 and 0.8 um on M6; 0.00 um off M6 and M7 on 18 nets (check passes) | clock-tree check's layer part on top-route-15 (558d071) |
-| Clock slew | at most 60 ps at TT | lane 17.8 ps; top 64 ps on 19 of 14,401 pins (open, `signoff/pending`); flat worst 67.8 ps at SS, 63.8 ps at FF | top-closing-1 (3c063e7), sign-off and own check |
-| Hold buffers | under 10% of cell area | lane 1.74%; top 2.77% | own check, top-closing-1 (3c063e7) |
-| Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.51% (worst rail); top 0.91% on VDD and 1.09% on VSS (passes); sum 1.415% and 1.589% (own check passes); map in `runs/mkv_top-ir.png` (top-signoff-3's layout) | top-closing-1 (3c063e7) |
+| Hit throughput | at least 2.25 G checks/s | 2.25 G/s: 8,000 hit checks in 4,000 cycles of 0.888 ns | lane-signoff-17, bench (c568dd3) |
+| Hit latency, port to port | at most 10 cycles | 9 | lane-signoff-17, bench (c568dd3) |
+| Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-17, bench (c568dd3) |
+| Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-17, bench (c568dd3) |
+| Setup at SS, 1.125 GHz | no negative slack | lane +0.344 ps; top and flat not measured on the present layout | lane-signoff-17 (c568dd3) |
+| Hold at SS and FF | no negative slack | lane +9.318 ps at FF, +28.5 ps at SS; top and flat not measured on the present layout | lane-signoff-17 (c568dd3) |
+| Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: functional mode with ring_clk met, shift setup +6.95 ns at SS, shift hold +9.318 ps at FF; top and flat not measured on the present layout | lane-signoff-17 (c568dd3) |
+| Lane utilization | at least 56% | 61.75% of the core less its macros | own check on lane-route-18 (c568dd3) |
+| Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top not measured on the present layout | lane-signoff-17 (c568dd3, goals pass) |
+| Channels between lanes | at most 10 um | not measured on the present layout | |
+| Outline aspect | about 1.4:1 (own check 1.35 to 1.45) | not measured on the present layout | |
+| SLVT share of cells | at most 28% | lane 15.89%; top not measured on the present layout | own check on lane-route-18 (c568dd3) |
+| Clock insertion | at most 595 ps at SS and FF | not measured on the present layout | |
+| Flat skew | at most 100 ps | not measured on the present layout | |
+| Spread of the four taps | at most 15 ps | not measured on the present layout | |
+| H-tree layers | M6 and M7 (requirement 4) | 0.00 um off M6 and M7 on 18 nets on the routed top before its ECOs (check's layer part passes); the final layout not measured | clock-tree check's layer part on top-route-15 (558d071) |
+| Clock slew | at most 60 ps at TT | lane 21.1 ps; top not measured on the present layout | lane-signoff-17 (c568dd3) |
+| Hold buffers | under 10% of cell area | lane 1.66%; top not measured on the present layout | own check on lane-route-18 (c568dd3) |
+| Static IR drop | lane 1.0%, top 1.4%, sum under 2.5% of each rail | lane 0.506% on VDD, 0.501% on VSS; top and sum not measured on the present layout | lane-signoff-17 (c568dd3) |
 | Lane size | about 22,000 cells | 22,346 logic cells at `REFILL_SLOTS` 7 | lane synthesis of commit 442382b |
-| Top size | about 16,000 cells of its own | 45,730 cells synthesized | top-closing-1 (3c063e7); 41,915 without buffers and ties at the synthesis of commit e60effa |
+| Top size | about 16,000 cells of its own | 45,738 cells synthesized | top-grt-32 (c568dd3); 41,915 without buffers and ties at the synthesis of commit e60effa |
 | Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` in a fresh clone of commit c804ddd; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, same run) |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-7 (f5aad78); signoff `--only coverage` on commit e60effa's files |
-| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top with its lanes: 31 chains, 0 wrong, 0 unknown | own check, top-closing-1 (3c063e7) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 29 checks passed, open on clocks (TT clock slew), not run on the rebuilt top | lane-signoff-15 (f62c95c), top-closing-1 (3c063e7), lock compared |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-17 (c568dd3); signoff `--only coverage` on commit e60effa's files |
+| Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top not measured on the present layout | own check on lane-route-18 (c568dd3) |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks, `--release`); top not run on the present layout | lane-signoff-17 (c568dd3) |
 
 The clock-tree and flat figures come from the final netlists and
 extracted parasitics of both levels, timed flat. The top is well over the
@@ -89,8 +72,8 @@ tap spread, scan shift, the IR budget's sum, one lane master, the
 queue-pair ordering path, the proof behind the functional scan-input
 exception), the script is under `scripts/`, and `make own-checks` runs them all on the final
 layouts. `make ir-picture` draws the top's drop map from its sign-off run.
-In the closing `make signoff` of commit 3c063e7 (top-closing-1), all 12
-own checks pass; `runs/top-eco-3.rst` lists the run.
+On the present layouts only the checks that need the lane alone have run
+(`runs/top-grt-32.rst`); each passes.
 
 ## Documents
 
