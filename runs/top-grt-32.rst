@@ -93,8 +93,80 @@ FF hold TNS           -1,869.2        -276.8          -341.2
 
 The first slew round (10 pins over the limit) resized 18 cells and put 130
 buffers on 99 nets; their 267 nets routed incrementally to 0 violations,
-and setup at SS fell by 42.2 ps. The second round found 8 pins over.
+and setup at SS fell by 42.2 ps. The second round (8 pins over) changed
+38 cells, and its extraction read -168.0 ps of setup at SS (TNS -1,185.6
+ps), -4.8 ps of hold at SS and -28.3 ps at FF (TNS -358.4 ps). The third
+round found 6 pins over and changed 29 cells.
 
-When this part of the record was written the timing ECO was still in its
-slew rounds, and the path ECO, the final stage, GDS, flat timing, the
-project's checks of the top and the top's sign-off had not run.
+The database and extraction of the second slew round were timed in a
+session of their own. The worst setup path at SS, into
+``g_lane[0].u_queue.port1_data[152]_reg/D``, ends in a chain of eight wire
+buffers from the slew rounds (``wire19370`` to ``wire14367``, BUFx2 to
+BUFx12f, each driving only the next, about 20 ps each), the chains that
+the path ECO removes near setup misses. The worst hold path at FF, -28.3
+ps into ``g_lane[2].u_result_buffer.entry[109]_reg/D``, is a flop, an
+inverter and the flop behind result buffer 2's entry clock gate, whose
+clock arrives 80.4 ps after the launching flop's (345.6 ps against 265.2
+ps); both clock nets are marked as clock nets in the database and kept
+their wires through the full reroute.
+
+The third slew round's extraction read -205.6 ps of setup at SS (TNS
+-1,468.6 ps), with 6 pins still over the limit, and the late swaps (178
+cells to SLVT) ended the stage at:
+
+====================  ==============
+Figure                timing ECO end
+====================  ==============
+SS setup WNS, TNS     -125.1, -515.6 ps
+SS hold WNS           -4.8 ps
+FF setup WNS          +75.8 ps
+FF hold WNS, TNS      -28.3, -358.7 ps
+SLVT swaps            433
+hold delay cells      1,634
+cells changed         2,164
+nets routed again     57,070
+router violations     0
+slew pins over        6
+====================  ==============
+
+Every setup miss at SS ends at lane 0's request queue inputs
+(``g_lane[0].u_queue.port0_data`` and ``port1_data``), the worst two at
+-125.1 and -122.1 ps and the next at -49.6 ps. The stage took 159 minutes.
+
+Path ECO (top-route-16)
+-----------------------
+
+On its own extraction of the timing ECO's database the path ECO read the
+timing ECO's last figures (-125.1 ps of setup at SS, -28.3 ps of hold at
+FF). Its first round removed 77 chained buffers near setup misses, sized
+22 chain drivers up to BUFx6f and one slow driver two steps, changed 23
+cells and routed their 44 nets incrementally. Its extraction after that
+route read:
+
+  path_eco SS setup: WNS -3.8 ps, TNS -7.2 ps
+  path_eco SS hold: WNS -4.8 ps, TNS -4.8 ps
+  path_eco FF setup: WNS 156.9 ps, TNS 0.0 ps
+  path_eco FF hold: WNS -28.3 ps, TNS -358.5 ps
+
+so the slew rounds' chains held 121.3 ps of the setup miss at SS. The
+second round found nothing to change. The new hold repair then ran: its
+first round put in 800 delay cells in two passes of 400 paths each (hold
+at FF -19.5 ps and then -8.3 ps on the estimate of the new nets, with
+paths within the margin still left), and routed the 1,364 nets of the 800
+changed cells incrementally.
+
+That route ended clean (982 violations after its first pass, then 8, and
+0), and the extraction after it read:
+
+  path_eco SS setup: WNS -3.8 ps, TNS -7.2 ps
+  path_eco SS hold: WNS 20.0 ps, TNS 0.0 ps
+  path_eco FF setup: WNS 156.8 ps, TNS 0.0 ps
+  path_eco FF hold: WNS -3.4 ps, TNS -3.4 ps
+
+so the hold repair on the extracted wires took hold at FF from -28.3 to
+-3.4 ps (TNS from -358.5 to -3.4 ps) and at SS from -4.8 to +20.0 ps
+without a loss of setup. Its second round put in 102 delay cells (hold at
+FF +9.1 ps on the estimate) and was routing their 191 nets when this
+record was written; its figures, the final stage, GDS, flat timing, the
+project's checks of the top and the top's sign-off were not run. Setup at
+SS still misses by 3.8 ps at lane 0's request queue inputs.

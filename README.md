@@ -17,10 +17,16 @@ hardened lane partitions and a top, with 20 SRAM macros.
 The block is not signed off. The lane gives SIGNOFF PASS with 29 checks
 under `--release` (lane-signoff-17, commit c568dd3). The top, rebuilt on
 that lane, routes clean with its H-tree on M6 and M7 from the root to
-each lane's tap (top-route-16, `runs/top-grt-32.rst`), but its final
-layout has not been through the sign-off command, flat timing or the
-project's checks of the top, so no top or flat figure in the table below
-comes from the present layout. `signoff/pending` lists what stays open.
+each lane's tap (top-route-16), and its ECO stages take setup at SS to
+-3.8 ps on the flow's own extraction; the path ECO's first round of hold
+repair takes hold at FF from -28.3 to -3.4 ps there (`runs/top-grt-32.rst`). The top's final
+layout has not been made or put through the sign-off command, flat timing
+or the project's checks of the top on this build, so the table below gives
+no top or flat figure; setup and hold of the top, flat timing, clock
+insertion, skew and tap spread, clock slew, IR drop, scan shift of the top
+and the top's sign-off stand unmet until they are measured.
+`signoff/pending` lists the open items, each with the run that measured
+it.
 
 `make signoff` runs the sign-off command with `--release`, so the target
 fails unless every level gives SIGNOFF PASS. Release 1.0 (commit
