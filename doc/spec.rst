@@ -1494,7 +1494,9 @@ backpressure       ``res0_ready`` and ``res1_ready`` held low apart and together
 failures           every status code, RANGE behind a pending refill, the bounds
                    cases around 2^64, the lane configuration fields
 unwritten          refills of regions never updated, from a random start state
-ring               shift, update, configuration and status
+ring               shift, update, configuration and status, and every status field
+                   at 0 after ``ring_rst_n`` alone while ``clk`` is stopped, with the
+                   reset moved over 8 ``ring_clk`` cycles (phase status_cleared)
 resets             each reset alone and together, in mid-traffic, at the minimum
                    length, after odd and even numbers of updates, in each cycle of a
                    crossing, a request in the first cycle after each reset ends, a
@@ -1506,9 +1508,10 @@ A run can hold more than one phase, because the sign-off command allows
 twelve runs. Each phase starts from both resets and from the run's seed,
 so it makes the same requests as it would as a run of its own, and its
 messages name the run and the phase (``one_lane/random_qp``). ``make
-bench-negative`` builds the bench on three broken copies of the RTL and
-expects each new phase to fail on its own: ready held low one cycle in 32,
-a request that joins no list, and fills one cycle late.
+bench-negative`` builds the bench on broken copies of the RTL and
+expects each listed run or phase to fail on its own, for example on ready
+held low one cycle in 32, a request that joins no list, fills one cycle
+late, and a status acknowledge that ``ring_rst_n`` no longer clears.
 
 Mutant proofs
 ~~~~~~~~~~~~~

@@ -45,7 +45,7 @@ BENCH_NEGATIVE := ready_paused:one_lane/random_qp:turned list_passed_by_hit:race
   fill_delayed:races/append_fill:took config_early:resets:cross status_fresh:ring:newer \
   redirect_region_kept:races:got replay_room_short:full:room queue_entry_early:one_lane:got \
   config_open_loop:ring/after_reset:missing config_open_loop:ring/last_update:remote \
-  config_owed_stuck:ring/update_timing:old
+  config_owed_stuck:ring/update_timing:old status_acknowledge_kept:ring/status_cleared:transfer
 
 bench-negative:
 	@failed=0; \

@@ -298,8 +298,9 @@ module mkv_tb;
     end
   end
 
-  // Ring: shifts, updates and status, the time an update takes to reach a check, and updates
-  // while clk is stopped, after each reset and several in one stop
+  // Ring: shifts, updates and status, the time an update takes to reach a check, updates while
+  // clk is stopped, after each reset and several in one stop, and status after ring_rst_n while
+  // clk is stopped
   initial begin
     wait (started);
     if (test_name == "ring") begin
@@ -311,6 +312,8 @@ module mkv_tb;
       mkv_tb_runs_control_pkg::run_reset_clk_stopped();
       start_phase("last_update");
       mkv_tb_runs_control_pkg::run_updates_clk_stopped();
+      start_phase("status_cleared");
+      mkv_tb_runs_control_pkg::run_cleared_status();
       close_run();
     end
   end

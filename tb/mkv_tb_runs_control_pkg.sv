@@ -807,4 +807,92 @@ package mkv_tb_runs_control_pkg;
       updates_clk_stopped(count);
   endtask
 
+  // Phase status_cleared of run ring. ring_rst_n alone is asserted with both clocks running and
+  // clk is stopped before its release, so no status transfer can start and every status field
+  // must read 0. The ring side's acknowledge flips every third ring_clk cycle while both clocks
+  // run, so each case moves the assertion by one more ring_clk cycle to meet both of its values.
+  localparam int CLEARED_CASES = 8;
+
+  int cleared_stale;
+
+  function automatic string describe_status(logic [99:0] vector);
+    return $sformatf("top %0d, lanes %0d %0d %0d %0d", vector[84 +: 16],
+                     vector[lane_lsb(0) + 5 +: 16], vector[lane_lsb(1) + 5 +: 16],
+                     vector[lane_lsb(2) + 5 +: 16], vector[lane_lsb(3) + 5 +: 16]);
+  endfunction
+
+  function automatic bit status_known();
+    bit known;
+    known = ring_known[84 +: 16] == '1;
+    for (int lane = 0; lane < 4; lane++)
+      known &= ring_known[lane_lsb(lane) + 5 +: 16] == '1;
+    return known;
+  endfunction
+
+  task automatic cleared_status(int delay);
+    logic [99:0] data_out;
+    bit stale;
+
+    // Assert ring_rst_n alone, stop clk while it is low, then release it
+    wait_ring_cycles(delay);
+    #0.3;
+    assert_resets(1'b0, 1'b1);
+    #100.0;
+    stop_clk(1);
+    @(ring_tick);
+    #0.3;
+    release_resets(1'b0, 1'b1);
+
+    // Exchange and read with clk stopped, the status fields checked here against 0
+    ring_update();
+    ring_known[84 +: 16] = '0;
+    for (int lane = 0; lane < 4; lane++)
+      ring_known[lane_lsb(lane) + 5 +: 16] = '0;
+    ring_shift({4'(random32()), random32(), random64()}, data_out);
+    stale = data_out[84 +: 16] != '0;
+    for (int lane = 0; lane < 4; lane++)
+      stale |= data_out[lane_lsb(lane) + 5 +: 16] != '0;
+    if (stale) begin
+      cleared_stale++;
+      fail($sformatf("ring_rst_n %0d ring_clk cycles after the last read: status %s read with clk stopped since the reset, where every field reads 0 until the first transfer",
+                     delay, describe_status(data_out)));
+    end else begin
+      note($sformatf("ring_rst_n %0d ring_clk cycles after the last read: every status field reads 0 with clk stopped",
+                     delay));
+    end
+
+    // Run clk again, after which the first transfer brings the counts back
+    run_clk();
+    wait_ring_cycles(10);
+    ring_update();
+    if (!status_known())
+      fail($sformatf("bench: ring_rst_n %0d ring_clk cycles after the last read: the status fields are not settled for the read after clk ran again",
+                     delay));
+    ring_read();
+  endtask
+
+  task automatic run_cleared_status();
+    power_up();
+
+    // Counts in every node
+    for (int region = 0; region < 4; region++)
+      write_region(400 + region, valid_context());
+    drain("status writes");
+    lane_traffic(400, 9, 4, 6, 3);
+    drain("status traffic");
+    wait_cycles(40);
+    ring_update();
+    if (!status_known() || done_since_reset == 0 || lane_results[0] == 0 || lane_results[1] == 0
+        || lane_results[2] == 0 || lane_results[3] == 0)
+      fail($sformatf("bench: status %s before the resets, so the case was not made",
+                     describe_status(ring_model)));
+    ring_read();
+
+    cleared_stale = 0;
+    for (int delay = 0; delay < CLEARED_CASES; delay++)
+      cleared_status(delay);
+    note($sformatf("status after ring_rst_n with clk stopped: %0d cases, %0d of them stale",
+                   CLEARED_CASES, cleared_stale));
+  endtask
+
 endpackage
