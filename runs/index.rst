@@ -178,3 +178,4 @@ Records
 * ``top-grt-30.rst``: the H-tree ending at each lane's tap, the lane rebuilt and signed off with ``--release`` (lane-route-16, lane-signoff-15), the top through global routing (top-grt-30) and detailed routing (top-route-14), with one drop of 2.39 um on M5 left in the clock-tree check's layer part
 * ``top-grt-31.rst``: the H-tree routed alone with the layers below M6 blocked round its pins, and the clock-tree check's layer part passing on the routed top (top-route-15), with the lane rebuilt and signed off again (lane-route-17, lane-signoff-16)
 * ``top-grt-32.rst``: the path ECO's hold repair on its own extraction, tried on the lane's routed database, the lane rebuilt and signed off with ``--release`` (lane-route-18, lane-signoff-17), and the top rebuilt through its timing ECO (top-grt-32, top-route-16)
+* ``top-budget-1.rst``: the top's port budgets read before and after the extracted wires on the routed top (top-budget-1) and lane (lane-budget-1), the cause of the hold miss at scan_in[27] in ``make signoff`` on commit 83057b0, with the lane and the top rebuilt through detailed routing on that commit (lane-route-19, top-grt-33, top-route-17)

@@ -15,16 +15,21 @@ hardened lane partitions and a top, with 20 SRAM macros.
 ## Status
 
 The block is not signed off. The lane gives SIGNOFF PASS with 29 checks
-under `--release` (lane-signoff-17, commit c568dd3). The top, rebuilt on
-that lane, routes clean with its H-tree on M6 and M7 from the root to
-each lane's tap (top-route-16), and its ECO stages take setup at SS to
--3.8 ps on the flow's own extraction; the path ECO's first round of hold
-repair takes hold at FF from -28.3 to -3.4 ps there (`runs/top-grt-32.rst`). The top's final
-layout has not been made or put through the sign-off command, flat timing
-or the project's checks of the top on this build, so the table below gives
-no top or flat figure; setup and hold of the top, flat timing, clock
-insertion, skew and tap spread, clock slew, IR drop, scan shift of the top
-and the top's sign-off stand unmet until they are measured.
+under `--release` (lane-signoff-17, commit c568dd3), and its rebuild on
+commit 83057b0 repeats its stage figures (lane-route-19). The
+top, rebuilt on that lane, routes clean with its H-tree on M6 and M7 from
+the root to each lane's tap (top-route-16, repeated by top-route-17).
+`make signoff` on commit 83057b0 took the top through its final stage and
+the sign-off command, which found hold at FF 3.574 ps short on the path
+from scan_in[27] in both modes and the cell area 2.3% above its record,
+besides the items already listed. The hold miss comes from the port
+budgets of the ECO stages, which read the SDC before the extracted wires
+(`runs/top-budget-1.rst`). The path ECO now reads the wires first, and no
+top build has run through it yet. The other figures of that run are not
+kept in this repository, so the table below gives no other top or flat
+figure; setup of the top, flat timing, clock insertion, skew and tap
+spread, clock slew, IR drop and scan shift of the top stand unmet until
+they are measured.
 `signoff/pending` lists the open items, each with the run that measured
 it.
 
@@ -44,7 +49,7 @@ measured figure, with the run and the commit that made it;
 | Refill round trip, farthest lane | at most 10 cycles | 6 | lane-signoff-17, bench (c568dd3) |
 | Request ports on random queue pairs | under 1% turned away (review T1) | 0.8% (1.982 checks a cycle) | lane-signoff-17, bench (c568dd3) |
 | Setup at SS, 1.125 GHz | no negative slack | lane +0.344 ps; top and flat not measured on the present layout | lane-signoff-17 (c568dd3) |
-| Hold at SS and FF | no negative slack | lane +9.318 ps at FF, +28.5 ps at SS; top and flat not measured on the present layout | lane-signoff-17 (c568dd3) |
+| Hold at SS and FF | no negative slack | lane +9.318 ps at FF, +28.5 ps at SS; top -3.574 ps at FF, one endpoint (scan_in[27] to g_lane[0].u_queue.entry[2]_reg), in both modes; flat not measured | lane-signoff-17 (c568dd3); `make signoff` (83057b0) |
 | Ring clock 200 MHz, scan shift 100 MHz | no negative slack | lane: functional mode with ring_clk met, shift setup +6.95 ns at SS, shift hold +9.318 ps at FF; top and flat not measured on the present layout | lane-signoff-17 (c568dd3) |
 | Lane utilization | at least 56% | 61.75% of the core less its macros | own check on lane-route-18 (c568dd3) |
 | Die area | lane at most 10,300 um2, top at most 68,000 um2 | lane 9,254.9 um2; top not measured on the present layout | lane-signoff-17 (c568dd3, goals pass) |
@@ -63,7 +68,7 @@ measured figure, with the run and the commit that made it;
 | Mutants caught | 85% of all, 70% in control logic | lane 29 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `make design-bench` in a fresh clone of commit c804ddd; lane 13 and 98 survive and are shown unobservable under the top's refill rule by `make mutant-proofs` (10 tasks as expected, same run) |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | lane-signoff-17 (c568dd3); signoff `--only coverage` on commit e60effa's files |
 | Scan shift through every chain | every bit right | lane: 5 chains, 0 wrong, 0 unknown; top not measured on the present layout | own check on lane-route-18 (c568dd3) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks, `--release`); top not run on the present layout | lane-signoff-17 (c568dd3) |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (29 checks, `--release`); top not signed off, with the hold miss and the cell-area record beyond the pending rows | lane-signoff-17 (c568dd3); `make signoff` (83057b0) |
 
 The clock-tree and flat figures come from the final netlists and
 extracted parasitics of both levels, timed flat. The top is well over the
