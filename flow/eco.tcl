@@ -21,13 +21,22 @@ apply_dont_use
 set block [ord::get_db_block]
 
 # Time the extracted layout
-# The routed database is extracted in a session of its own, which leaves this one's wiring whole.
-proc time_extracted {label db} {
-  global out corners
+# The routed database is extracted in a session of its own, which leaves this one's wiring whole. With constrain
+# set, the SDC is read on the extracted wires, as sign-off reads it: the port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks as it is read, so it must see the extracted clock tree. The
+# SPEF is read again after the SDC, since the SDC's port loads are timed wrongly until it is.
+proc time_extracted {label db {constrain 0}} {
+  global out corners sdc_func
   file mkdir $out/eco
   exec env FLOW_EXTRACT_DB=$db FLOW_EXTRACT_SPEF=$out/eco/$label.spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner $corners {
     read_spef -corner [string tolower $corner] $out/eco/$label.spef
+  }
+  if {$constrain} {
+    read_constraints $sdc_func
+    foreach corner $corners {
+      read_spef -corner [string tolower $corner] $out/eco/$label.spef
+    }
   }
   set figures {}
   foreach corner $corners {
@@ -38,8 +47,7 @@ proc time_extracted {label db} {
   return $figures
 }
 set ::clock_tree_built 1
-read_constraints $sdc_func
-set before [time_extracted routed $out/5_2_route.odb]
+set before [time_extracted routed $out/5_2_route.odb 1]
 
 
 # Keep each cell's place and master

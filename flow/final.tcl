@@ -28,8 +28,13 @@ write_spef $out/6_final.spef
 foreach corner $corners {
   read_spef -corner [string tolower $corner] $out/6_final.spef
 }
+# The SDC is read on the extracted wires, as sign-off reads it, so that the port budgets count from the register
+# that sign-off picks; the SPEF is read again after it, since the SDC's port loads are timed wrongly until it is.
 set ::clock_tree_built 1
 read_constraints $sdc_func
+foreach corner $corners {
+  read_spef -corner [string tolower $corner] $out/6_final.spef
+}
 set figures [cell_figures]
 foreach corner $corners {
   foreach {key value} [report_slack final $corner] {

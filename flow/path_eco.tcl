@@ -58,28 +58,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 
-# Read the constraints on the extracted wires
-# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read, and
-# sign-off reads the SDC after the extracted SPEF. Read before any wire, the SDC picks another register, whose clock
-# arrives 15.7 ps later at FF on the extracted wires of top-route-17, and every input path then looks that much
-# better for hold than sign-off finds it. The SPEF is read again after the SDC, since the SDC's port loads are
-# timed wrongly until it is.
-file mkdir $out/eco
-exec env FLOW_EXTRACT_DB=$out/5_3_eco.odb FLOW_EXTRACT_SPEF=$out/eco/path_routed.spef openroad -no_init -exit \
-  flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner [string tolower $corner] $out/eco/path_routed.spef
-}
-read_constraints $sdc_func
-set before {}
-foreach corner $corners {
-  read_spef -corner [string tolower $corner] $out/eco/path_routed.spef
-}
-foreach corner $corners {
-  foreach {key value} [report_slack path_routed $corner] {
-    lappend before ${corner}_$key $value
-  }
-}
+# Time the extracted wires under the constraints, read after them as sign-off reads them
+set before [time_extracted path_routed $out/5_3_eco.odb 1]
 
 # The sizes of a cell's function and flavour that repair may use, from the smallest in area
 proc size_ladder {master} {
