@@ -179,4 +179,4 @@ Records
 * ``top-grt-31.rst``: the H-tree routed alone with the layers below M6 blocked round its pins, and the clock-tree check's layer part passing on the routed top (top-route-15), with the lane rebuilt and signed off again (lane-route-17, lane-signoff-16)
 * ``top-grt-32.rst``: the path ECO's hold repair on its own extraction, tried on the lane's routed database, the lane rebuilt and signed off with ``--release`` (lane-route-18, lane-signoff-17), and the top rebuilt through its timing ECO (top-grt-32, top-route-16)
 * ``top-budget-1.rst``: the top's port budgets read before and after the extracted wires on the routed top (top-budget-1) and lane (lane-budget-1), the cause of the hold miss at scan_in[27] in ``make signoff`` on commit 83057b0, with the lane and the top rebuilt through detailed routing on that commit (lane-route-19, top-grt-33, top-route-17)
-* ``top-route-18.rst``: both ECO stages reading the SDC on the extracted wires (commit 819fe71), the lane rebuilt and signed off with ``--release`` (lane-route-20, lane-signoff-18), the register that each corner picks (lane-budget-2), and the top rebuilt from its tree into its timing ECO (top-grt-34, top-route-18, top-eco-4)
+* ``top-route-18.rst``: both ECO stages reading the SDC on the extracted wires (commit 819fe71), the lane rebuilt and signed off with ``--release`` (lane-route-20, lane-signoff-18), the register that each corner picks (lane-budget-2), and the top rebuilt from its tree through its timing ECO (top-grt-34, top-route-18, top-eco-4)

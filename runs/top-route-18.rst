@@ -112,16 +112,35 @@ hold WNS at FF          -17.0 ps              -17.0 ps
 
 The swap round took setup at SS to -39.1 ps with 177 SLVT swaps, and four
 hold rounds put in 1,632 delay cells, to +2.4 ps at FF on the estimate.
-After the route of the changed nets the extraction read -75.9 ps of setup
-and -4.9 ps of hold at SS, and -28.6 ps of hold at FF, and the slew rounds
-followed, as on top-route-16.
+The ECO then routed every signal net again, as on top-route-16. Its
+figures on the extracted wires (top-eco-4, 7,892 s):
+
+======================  ===========  =====================================
+Figure                  Routed top   After the timing ECO
+======================  ===========  =====================================
+setup WNS at SS         -65.6 ps     -105.2 ps (TNS -265.1 ps)
+hold WNS at SS          +16.3 ps     -4.9 ps (TNS -7.9 ps)
+setup WNS at FF         +85.9 ps     +91.8 ps
+hold WNS at FF          -17.0 ps     -28.6 ps (TNS -411.9 ps)
+SLVT swaps                           304, 127 of them after the reroute
+hold delay cells                     1,632
+nets routed again                    57,067, 0 violations
+slew rounds                          3, 8 pins still over the limit
+======================  ===========  =====================================
+
+The first extraction after the full reroute read -75.9 ps of setup at SS,
+and each slew round made it worse (-71.8, -106.2, -152.9 ps), which is the
+chain of wire buffers that the path ECO removes. The reroute took hold at
+FF from +2.4 ps on the estimate to -28.6 ps, which the path ECO's hold
+repair on its own extraction mends. These figures are close to those of
+top-route-16 (-129.8 ps at SS after its first slew round, -28.4 ps of hold
+at FF) and are not sign-off's.
 
 Not run
 -------
 
-The top's timing ECO was still in its slew rounds when this record was
-written. The path ECO, the final and GDS stages, flat timing, the top's
-sign-off and the project's checks on the top have not run on commit 819fe71.
-The top's hold miss at FF (scan_in[27], -3.574 ps in ``make signoff`` on
-commit 83057b0) is therefore not yet shown mended, and the pending rows of
-that run stay.
+The path ECO started when this record was written. Its result, the final
+and GDS stages, flat timing, the top's sign-off and the project's checks
+on the top have not run on commit 819fe71. The top's hold miss at FF
+(scan_in[27], -3.574 ps in ``make signoff`` on commit 83057b0) is
+therefore not yet shown mended, and the pending rows of that run stay.
