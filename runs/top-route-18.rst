@@ -136,10 +136,25 @@ repair on its own extraction mends. These figures are close to those of
 top-route-16 (-129.8 ps at SS after its first slew round, -28.4 ps of hold
 at FF) and are not sign-off's.
 
+Path ECO (top-eco-5)
+--------------------
+
+The path ECO on the timing ECO's database removed 73 chained buffers near
+setup misses and sized 28 chain drivers up to BUFx6f. The detailed route
+of the changed nets then stopped the stage after 1,403 s::
+
+  Error: _38114_ 1 pin not visited #guides = 174
+  [ERROR DRT-0206] checkConnectivity error.
+  Error: path_eco.tcl, 299 ECO detailed route failed: DRT-0206
+
+Net ``_38114_`` is driven by ``_68647_`` (OA211x2_ASAP7_75t_SL). The
+stage stopped on the router's error, and ``make signoff`` stopped with
+it. The cause of the unvisited pin has not been looked into.
+
 Not run
 -------
 
-The path ECO started when this record was written. Its result, the final
+The path ECO did not finish. Its result, the final
 and GDS stages, flat timing, the top's sign-off and the project's checks
 on the top have not run on commit 819fe71. The top's hold miss at FF
 (scan_in[27], -3.574 ps in ``make signoff`` on commit 83057b0) is

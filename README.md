@@ -23,8 +23,9 @@ from the port budgets of the ECO stages, which read the SDC before the
 extracted wires (`runs/top-budget-1.rst`). From commit 819fe71 both ECO
 stages read the wires first. The top rebuilt on that commit routes clean
 (top-route-18), and its timing ECO now reads the routed top as sign-off
-does (`runs/top-route-18.rst`), but no top build on it has yet been through
-the path ECO, the final layout or sign-off, so the hold miss is not shown
+does (`runs/top-route-18.rst`), but its path ECO stopped on a router error
+(DRT-0206) in the route of its changed nets, so no top build on it has
+reached the final layout or sign-off, so the hold miss is not shown
 mended. The other top figures of the 83057b0 run are not kept in this
 repository, so the table below gives no other top or flat figure; setup
 of the top, flat timing, clock insertion, skew and tap spread, clock
