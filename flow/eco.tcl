@@ -50,11 +50,19 @@ set ::clock_tree_built 1
 set before [time_extracted routed $out/5_2_route.odb 1]
 
 
-# Keep each cell's place and master
+# Keep each cell's place, master, placement status and signal nets
 proc cell_places {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth] [$inst getPlacementStatus]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth] [$inst getPlacementStatus] \
+      [lsort -unique $nets]]
   }
   return $cells
 }
@@ -129,7 +137,8 @@ if {![info exists eco_hold_margin]} {
 set hold_fixes [insert_hold_cells $eco_hold_margin 4 400 eco_hold]
 puts "Inserted $hold_fixes delay cells for hold"
 
-# Legalize the new and resized cells, unroute their nets and those with router markers, and route again
+# Legalize the new and resized cells, unroute their nets, the nets of removed cells and those with router markers,
+# and route again
 # A new net has no parasitics until it is extracted, so its wire counts as ideal here, which only adds to the
 # hold repair. Every old cell is locked, so only new and resized cells move.
 proc reroute_changes {cells marker_file} {
@@ -171,6 +180,26 @@ proc reroute_changes {cells marker_file} {
       }
     }
   }
+
+  # Unroute every net that a removed cell was on
+  # Removing a buffer (remove_buffers, or repair_timing's buffer removal) merges its input and output nets into one,
+  # which keeps the wires of the net that remains, and those end at the removed buffer's pin. Whatever drives it,
+  # the merged net must lose them, or the detailed router stops on its unreached pin (DRT-0206).
+  # Fillers, which have no signal net, are left out of the count.
+  set removed 0
+  dict for {name place} $cells {
+    if {![llength [lindex $place 3]] || [$block findInst $name] ne "NULL"} {
+      continue
+    }
+    incr removed
+    foreach net_name [lindex $place 3] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+  puts "ECO removed $removed cells"
 
   # Route again, without its non-default rule, every net on which the detailed router left a marker
   # In the lane's first clean route, the only markers left were Rect Only ones where a clock net at double width

@@ -111,8 +111,9 @@ proc path_cells {path} {
   return $names
 }
 
-# Remove the chained buffers of each path near a setup miss at SS, and size up each chain's driver
-# Gives the names of the drivers, whose nets change, and the count of removed buffers.
+# Remove the chained buffers of each path near a setup miss at SS, and size up each chain's driver that is a buffer
+# Gives the names of the sized drivers and the count of removed buffers. The net that each removal leaves behind
+# is routed again by reroute_changes, which finds it from the removed cells, whatever drives it.
 proc remove_chains {} {
   global block chain_reach chain_slack chain_driver
   set remove {}
