@@ -127,6 +127,19 @@ foreach top [list $register_net $gate_net] {
 puts "Placed [lindex $leaf_figures 0] leaves at their sinks' centres, with [lindex $leaf_figures 1] buffers added and\
   [lindex $leaf_figures 2] parents resized"
 
+# Drive each leaf of the ring clock's register tree from its sinks' centre too
+# The tree builder gives the ring clock's registers a tree of their own (ring_clk_regs), below the lanes' branch.
+# Its leaves stood at their parent: on top-grt-35 one BUFx12 drove 17 registers of the ring node from 20 to 45 um
+# south of them, and ring_in_q_reg's clock pin read 54.4 ps of slew at TT on the global routes, over the level's
+# 54.0 ps. The lanes' branch keeps its place.
+set ring_register_net [$block findNet [$ring_net getName]_regs]
+if {$ring_register_net eq "NULL"} {
+  error "the tree builder left no register tree [$ring_net getName]_regs below ring_clk"
+}
+set ring_figures [place_leaves $ring_register_net $leaf_sink_limit $leaf_span $leaf_master BUFx24_ASAP7_75t_L]
+puts "Placed [lindex $ring_figures 0] leaves of ring_clk's register tree at their sinks' centres, with\
+  [lindex $ring_figures 1] buffers added and [lindex $ring_figures 2] parents resized"
+
 # Give the ring clock's far sinks chains of their own
 # The ring clock has few sinks, spread from the ring node at the north edge to the lanes' reset registers beside
 # each lane, and its tree's leaves reach up to 112 um across the column.
