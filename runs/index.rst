@@ -180,3 +180,4 @@ Records
 * ``top-grt-32.rst``: the path ECO's hold repair on its own extraction, tried on the lane's routed database, the lane rebuilt and signed off with ``--release`` (lane-route-18, lane-signoff-17), and the top rebuilt through its timing ECO (top-grt-32, top-route-16)
 * ``top-budget-1.rst``: the top's port budgets read before and after the extracted wires on the routed top (top-budget-1) and lane (lane-budget-1), the cause of the hold miss at scan_in[27] in ``make signoff`` on commit 83057b0, with the lane and the top rebuilt through detailed routing on that commit (lane-route-19, top-grt-33, top-route-17)
 * ``top-route-18.rst``: both ECO stages reading the SDC on the extracted wires (commit 819fe71), the lane rebuilt and signed off with ``--release`` (lane-route-20, lane-signoff-18), the register that each corner picks (lane-budget-2), and the top rebuilt from its tree through its timing ECO (top-grt-34, top-route-18, top-eco-4)
+* ``top-route-19.rst``: the ECO route routing again the nets that removed cells leave (commit f0b3152), tried on the lane's routed database (eco-removal-1), the lane rebuilt on a new machine and signed off with ``--release`` (lane-route-21, lane-signoff-19), the top stopped at its clock-slew check after global routing (top-grt-35), and the ring clock's leaves at their sinks' centres (commit 270bfcf, top-grt-36)
